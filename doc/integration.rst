@@ -24,7 +24,7 @@ The block is 187.3 x 337.5 um (placement of commit c2c4362), about 1.8 times as 
      - core_clk, core_rst_n, mgmt_clk, mgmt_rst_n, reg_*, scan_en, test_mode, scan_in, scan_out
      - M4 and M6, alternating
 
-Signals route on M1 to M7. M8 and M9 hold the supply mesh, at a 25 um pitch with 1.6 um straps, which the chip's bumps feed from above. The block draws its supply from those straps only.
+Signals route on M1 to M7. M8 and M9 hold the supply mesh, a VDD and VSS pair of 1.9 um straps every 12.5 um on each layer, which the chip's bumps feed from above: a 25 um checkerboard of 16 um pads, rails alternating, 46 for VDD and 45 for VSS (scripts/bump_sources.py prints their sites). The block draws its supply from those straps only.
 
 Partition
 ---------
