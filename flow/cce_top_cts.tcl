@@ -53,6 +53,51 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -apply_ndr none
 
+# leaf buffers beside their registers
+# the tree builder places a leaf buffer at its branch point, which in the crowded spine lay up to 40 um from the
+# registers that it drives: a collector leaf's 14 clock pins then had 74 ps of slew at TT after routing. Each
+# leaf that drives registers alone goes to the middle of its registers, and legalization places it nearby.
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
+            if {$iterm eq $driver} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
+                set xs {}
+                break
+            }
+            set box [$iterm getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] bx by
+    if {abs($bx - $x) + abs($by - $y) > 10 * [$block getDefUnits]} {
+        puts [format "leaf %s moved %.1f um to the middle of its %d registers" [$buffer getName] \
+            [expr {double(abs($bx - $x) + abs($by - $y)) / [$block getDefUnits]}] [llength $xs]]
+        $buffer setLocation [expr {54 * round($x / 54.0)}] [expr {270 * round($y / 270.0)}]
+        incr moved
+    }
+}
+puts "leaf buffers moved to their registers: $moved"
+
 # buffers placed by hand
 proc place_beside {inst x y} {
     set site 54
@@ -180,6 +225,100 @@ foreach iterm $engine_pins {
     set inward [expr {[$engine getOrient] eq "MY" ? 2000 : -2000}]
     insert_buffer [list $iterm] clkbuf_engine_[$engine getName] [expr {[$box xCenter] - $inward}] [$box yCenter]
 }
+
+# port registers
+# the tree builder balances each clock gate's branch with delay buffers ahead of the gate, and overshot on the
+# register port's read data: those 32 registers were clocked 115 ps after the registers' mean at placement and
+# 97 ps after the port registers' mean once routed, where the port budgets allow 55.6 ps. A port register is one
+# that a port reaches, or that reaches a port, through logic alone. While one is more than 30 ps later than their
+# mean at SS, the delay buffer nearest to it on its clock path is taken out.
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(scan_|test_mode|.*rst_n)} [get_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set pins [get_fanout -from $inputs -endpoints_only -flat -pin_levels 1000]
+    lappend pins {*}[get_fanin -to [all_outputs] -startpoints_only -flat]
+    set registers {}
+    foreach pin $pins {
+        if {[$pin is_top_level_port] || [get_name $pin] ni {D CLK}} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[string match {*DF*} [get_property $cell ref_name]]} {
+            lappend registers [get_full_name $cell]
+        }
+    }
+    set clocks {}
+    foreach cell [lsort -unique $registers] {
+        set clock_pin [get_pins $cell/CLK]
+        if {"core_clk" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+            lappend clocks $clock_pin
+        }
+    }
+    return $clocks
+}
+proc delay_buffer_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set above [$driver getInst]
+        if {[string match delaybuf_* [$above getName]]} {
+            return $above
+        }
+        set input [$above findITerm A]
+        if {$input eq "NULL"} {
+            set input [$above findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+set ::clock_tree_built 1
+read_sdc flow/$design.sdc
+set removed 0
+while {1} {
+    estimate_parasitics -placement
+    set pins [port_registers]
+    set arrivals {}
+    foreach pin $pins {
+        lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap a $arrivals {lindex $a 0}]] / [llength $arrivals]}]
+    set port_earliest [lindex [lsort -real -index 0 $arrivals] 0 0]
+    lassign [lindex [lsort -real -index 0 $arrivals] end] port_latest pin
+    puts [format "port registers: %d, mean %.1f ps, earliest %.1f ps, latest %.1f ps at %s" [llength $pins] $mean \
+        $port_earliest $port_latest [get_full_name $pin]]
+    if {$port_latest - $mean <= 30 || $removed >= 12} {
+        break
+    }
+    set buffer [delay_buffer_above [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+    if {$buffer eq ""} {
+        puts "no delay buffer above [get_full_name $pin]"
+        break
+    }
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {$iterm ne [$buffer findITerm Y]} {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+    }
+    puts "taken out [$buffer getName]"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    incr removed
+}
+puts "delay buffers taken out for the port registers: $removed"
 
 # balance
 # whichever side leads by too much gets buffers ahead of it, one at a time: the engines' feed when the pins lead
