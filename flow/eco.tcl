@@ -38,10 +38,11 @@ foreach inst [$block getInsts] {
 }
 set ::eco_swaps {}
 source flow/port_buffers.tcl
+source flow/supply_moves.tcl
 global_connect
 source flow/setup_swap.tcl
 source flow/slew_swap.tcl
-set structural [expr {$buffered > 0 || [sta::worst_slack -min -scene fast] < 0 || [sta::worst_slack -max -scene slow] < 0 ||
+set structural [expr {$buffered > 0 || [llength $::supply_moved] > 0 || [sta::worst_slack -min -scene fast] < 0 || [sta::worst_slack -max -scene slow] < 0 ||
     [sta::max_slew_violation_count] > 0}]
 puts "eco: $buffered port buffers, [expr {$structural ? {cells to add} : {no cells to add}}]"
 
@@ -51,13 +52,14 @@ if {$structural} {
     repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,clone"
     repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 
-    # only new and resized cells may move, so the cells as routed are locked around legalization. A Vt swap
-    # keeps the footprint.
+    # only new, resized and supply-moved cells may move, so the cells as routed are locked around legalization. A
+    # Vt swap keeps the footprint.
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set before [expr {[dict exists $masters $name] ? [dict get $masters $name] : ""}]
         set now [[$inst getMaster] getName]
-        if {$before ne "" && [regsub {_(L|R|SL)$} $before {}] eq [regsub {_(L|R|SL)$} $now {}]} {
+        if {$before ne "" && [regsub {_(L|R|SL)$} $before {}] eq [regsub {_(L|R|SL)$} $now {}]
+                && $name ni $::supply_moved} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
             }
@@ -99,6 +101,7 @@ if {[llength $changed]} {
 } else {
     file copy -force $input $build/eco.odb
 }
+source flow/hold_swap.tcl
 
 # swaps for the final stage
 # extraction drops the router's patches from the database in memory, so the database is written ahead of it and
