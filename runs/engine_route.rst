@@ -110,9 +110,41 @@ The report lines are in engine_route/signoff_r9.txt, engine_route/signoff_r10.tx
 
 .. image:: engine_route/final.png
 
+IR drop: clock cells off the rails' dead ends (run e2)
+-----------------------------------------------------
+
+The drop map of run r10 (signoff's ir/VDD.voltage.csv and VSS.voltage.csv, read by 10 um tile) put the median cell at 0.33 mV and the 99th percentile at 1.8 mV; only clock cells stood out. The four bank clock buffers at the hash banks' clock pins read 9.2 to 10.3 mV, and tree buffers just east of the hash banks up to 10.9 mV on VSS. All sat where the M1 rails have no strap nearby: the grid's M5 straps stop at a macro's halo, so the rails beside a register file end in stubs of up to 5.4 um with a strap at one end, or run under the halo for up to 20 um, and 70 ohm/um of M1 then carries a BUFx12's current. The grid itself was left as it is.
+
+The ECO stage now moves each cell that drives a clock net and sits more than a micron from the nearest strap on such a stretch onto that strap (flow/supply_moves.tcl), and routes the database again. Run e2 took the routed database that r9 and r10 came from (build/cce_engine/route.odb) through the changed ECO stage: 163 port buffers as before, 116 clock cells moved (legalization displaced none more than 4.2 um), repair at a 10 ps margin and a full reroute on six threads, clean after six passes (10,583, 1,216, 826, 39, 5, 0).
+
+Moving clock cells after the last repair on extracted wires left hold at -4.3 ps at FF on the bucket update's recent_row registers, read on the rerouted and extracted database. The ECO stage now ends with swaps to a slower Vt on the worst hold paths (flow/hold_swap.tcl): eleven launching flip-flops went from LVT to RVT, each with over 180 ps of setup slack, and hold came to +3.7 ps with setup at +10.5 ps, read in a new session, since the swapping session reads setup wrongly after a flip-flop's master changes. The swaps join the list that the final stage applies, so no wire moved. The stage was run twice on the same input, once stopped before the hold swaps and finished by hand, once whole through make; both gave the same eleven swaps.
+
+The engine's latest clock arrival in its slow view rose from 289.8 to 323.9 ps (earliest 216.0 to 218.9 ps), which moves the middle of the range that the top balances against by 18 ps; the top's tree in run t3 was built against the r10 view, and the top's ECO reads the e2 views.
+
+.. list-table:: Engine before and after the supply moves (whole signoff runs)
+   :header-rows: 1
+
+   * - run
+     - IR drop VDD, VSS
+     - worst place
+     - setup at SS, hold at FF
+     - DRC
+   * - r10
+     - 1.47%, 1.55%
+     - bank and tree clock buffers beside the hash banks
+     - +4.8 ps, +4.5 ps
+     - 34 markers of V1.S.3
+   * - e2
+     - 0.95%, 0.91%
+     - the hash banks' own M4 supply pins (6.6 mV)
+     - +10.5 ps, +3.7 ps
+     - 45 markers of V1.S.3
+
+The whole run of e2 (build/cce_engine, --record, engine_route/signoff_e2.txt) passed 25 checks with timing in every mode and corner, gatesim 24 of 24, equivalence, lvs, routing, electrical, clocks and mutants, and its power is 82.3 mW. Its verdict was SIGNOFF FAIL only because the two IR rows of signoff/pending no longer failed (signoff asks for such rows to be removed); they are removed, and drc stays open on V1.S.3.
+
 Open
 ----
 
-- The IR drop (1.47% and 1.55% against 1%) needs a denser grid, and the V1 corner spacing needs a router that knows the rule, for example a run-time copy of the technology LEF with it. Both mean routing the engine again.
+- The IR drop is within 1% since run e2, by 0.05 points at the hash banks' own supply pins. A denser grid over the banks would give margin. The V1 corner spacing needs a router that knows the rule, for example a run-time copy of the technology LEF with it, and another route.
 
 - The decoder's clock gate enable is the worst setup path at every stage, 6.8 ps to spare after routing. Its path leaves the parser's bit offset through a buffer with a fanout of 100.
