@@ -86,3 +86,19 @@ Slack is the worst at SS for setup and at FF for hold, in ns, over the four mode
      - 0
      - about 8,800 (patches lost in the ECO)
      - 56,512
+   * - :doc:`engine_route` (e2)
+     - engine final, whole signoff
+     - +0.0105 (every mode, extracted)
+     - 0
+     - +0.0037
+     - 0
+     - 0 (router); 45 V1.S.3 markers (DRC deck)
+     - about 7,275 (r10's; e2 added 11 swaps and moved cells)
+   * - :doc:`top_grid_tree` (t3)
+     - top final, whole signoff
+     - met in every mode (extracted); flat +0.0166
+     - 0
+     - met (signoff); flat -0.0021
+     - 0
+     - 0 (router); 130 V1.S.3 and 8 M6.S.2 markers (DRC deck)
+     - 56,484 (global route)

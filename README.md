@@ -2,9 +2,9 @@
 
 magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MHz. It moves 4 KiB chunks from a 128-bit source stream to a 128-bit destination stream and compresses each chunk on copy or decompresses it on fill, at up to 16 bytes a cycle. It is built from one hardened engine partition (cce_engine, nine 128x64 register files), placed four times in two mirrored pairs beside a vertical spine, and a top (cce_top) that holds the distributor, the collector, the offset table, the register port on its own clock and the BIST sequencer. The specification is in doc/ (doc/specification.rst, doc/interface.rst, doc/design_review.rst, doc/integration.rst).
 
-![Final top: four engine partitions beside the spine](runs/top_signoff/final.png)
+![Final top: four engine partitions beside the spine](runs/top_grid_tree/final.png)
 
-**The design is not signed off.** Both levels are routed, filled and streamed to GDS, and each has had a whole `signoff run`, the top's without its drc and mutant verdicts. The engine ends SIGNOFF OPEN: 25 checks pass, timing in every mode and corner among them, and its IR drop and one via spacing rule are open. At the top, timing passes in every mode and corner too, but routing (patches that the ECO stage lost, since mended in the flow and not yet rerun), one LVS wire item, one slew pin, port skew, clock slew and the IR drop at the offset table fail, and its drc and mutant checks had not finished when the session's runs ended. Flat timing across both levels passes in every mode at SS and FF. Every miss is listed with its figure and cause in signoff/pending and in the run records.
+**The design is not signed off.** Both levels are routed, filled and streamed to GDS, and each has had a whole `signoff run` in every mode and corner (engine run e2, top run t3). The engine ends SIGNOFF OPEN: timing, routing, LVS, IR drop and the rest pass, and one via spacing rule (V1.S.3) is open. At the top, timing, routing, electrical, clocks and mutants pass; the IR drop at the engines (3.5% against 2%), one LVS short into an engine's margin and two DRC rules are open. Flat timing across both levels passes setup and misses hold at FF by 2.1 ps at the engine outputs. Every miss is listed with its figure and cause in signoff/pending and in the run records.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -16,30 +16,31 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | fill-only rate | | 15.57 bytes a cycle | no limit | bench run rates | b68ca17 |
 | compress rate at 2 KiB a chunk, incompressible | about 8 and 5.3 in the plan | 7.59 and 5.20 | near the plan | bench run rates | b68ca17 |
 | memory BIST, all 37 macros | at most 20,000 core cycles | 3,554 on the RTL and on the final netlists | met | bench run bist, `make bist-sim` | b68ca17 |
-| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim) | met | gatesim in engine whole run r10 and top whole run on the ECO'd top | b68ca17 |
+| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim) | met | gatesim in engine whole run e2 and top whole run t3 | 86bad4f |
 | line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% of lines | met | `--only coverage`, also in CI | b68ca17 |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | `signoff run signoff/cce_top.toml --only coverage,mutants` at b68ca17 | b68ca17 |
-| mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | engine whole run r10 | b68ca17 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | top whole run t3 | 86bad4f |
+| mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | engine whole run e2 | 86bad4f |
 | engine cells at synthesis | about 24,000 (WAYS 2 to 4) | 30,258 at WAYS 2 | open (pending engine_cells) | engine whole run r10 | b68ca17 |
 | top cells at synthesis | about 16,000 | 17,337 | over the estimate | runs/top_place_eleven_chains.rst | c2c4362 |
-| engine timing, extracted, every mode | met at SS and FF | setup +4.8 ps, hold +4.5 ps | met | engine whole run r10 (runs/engine_route/signoff_r10.txt) | 5bd423d |
-| top timing, extracted, every mode | met at SS and FF | met in all 72 items (signoff slack) | met | top whole run on the ECO'd top (runs/top_signoff/signoff_top_eco.txt) | 5bd423d |
-| flat timing, both levels, every mode | met at SS and FF | setup +11.1 ps, hold +1.6 ps | met | `make flat-timing` on the final netlists (runs/flat_timing_final.txt) | 5bd423d |
-| scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass | met | `make scan-sim reset-sim bist-sim` on the final netlists (runs/netlist_sims_final.txt) | 5bd423d |
-| engine routing | clean | 0 violations, no wire above M6 | met | engine whole run r10 (runs/engine_route/signoff_r10.txt) | 5bd423d |
-| top routing | clean, no global-route overflow | no overflow, no wire above M7; 0 router violations before the ECO, about 8,800 markers after it (patches lost) | open (pending) | top whole run on the ECO'd top (runs/top_signoff/signoff_top_eco.txt, stages.txt) | 5bd423d |
-| engine power, workload | | 82.2 mW | no limit | engine whole run r10 (runs/engine_route/signoff_r10.txt) | 5bd423d |
-| static IR drop | 1% engine, 2% top | engine VDD 1.47%, VSS 1.55%; top VDD 5.75%, VSS 5.55% at the offset table | open at both levels (pending) | engine whole run r10, top whole run on the ECO'd top | 5bd423d |
-| DRC in the sampled windows | clean | engine: 34 markers of V1.S.3; top: not finished in this pass | open: engine (pending), top not finished (pending) | engine whole run r10, top whole run on the ECO'd top | 5bd423d |
-| LVS (metal traced to pins) | clean | engine clean; top: 5 M2 wires missing from the GDS | engine met, top open (pending) | engine whole run r10, top whole run on the ECO'd top | 5bd423d |
-| partition utilization | 52% | 52.0% as sized, 57.3% in the final engine | met as sized | `make check-physical` on the final databases (runs/own_checks_final.txt) | 5bd423d |
-| aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` on the final databases (runs/own_checks_final.txt) | 5bd423d |
-| channel between the pairs | at most 12 um | 11.38 um | met | `make check-physical` on the final databases (runs/own_checks_final.txt) | 5bd423d |
-| SLVT share | at most 28% of cells | 9.6% engine, 9.4% top | met | `make check-physical` on the final databases (runs/own_checks_final.txt) | 5bd423d |
-| scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` on the final netlists (runs/netlist_sims_final.txt) | 5bd423d |
+| engine timing, extracted, every mode | met at SS and FF | setup +10.5 ps, hold +3.7 ps | met | engine whole run e2 (runs/engine_route/signoff_e2.txt) | 86bad4f |
+| top timing, extracted, every mode | met at SS and FF | met in all 72 items (signoff slack) | met | top whole run t3 (runs/top_grid_tree/signoff_t3.txt) | 86bad4f |
+| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | met at both levels | met | engine whole run e2, top whole run t3 | 86bad4f |
+| flat timing, both levels, every mode | met at SS and FF | setup +16.6 ps; hold -2.1 ps at FF on 32 engine-output paths | open (pending flat_hold) | `make flat-timing` on the final netlists of e2 and t3 (runs/flat_timing_t3.txt) | 86bad4f |
+| scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass | met | `make scan-sim reset-sim bist-sim` on the final netlists of e2 and t3 (runs/netlist_sims_t3.txt) | 86bad4f |
+| engine routing | clean | 0 violations, no wire above M6 | met | engine whole run e2 | 86bad4f |
+| top routing | clean, no global-route overflow | no overflow, no wire above M7, 0 violations | met | top whole run t3 (runs/top_grid_tree.rst) | 86bad4f |
+| power, workload | | engine 82.3 mW, top 340.2 mW with the four engines | no limit | engine whole run e2, top whole run t3 | 86bad4f |
+| static IR drop | 1% engine, 2% top | engine 0.95% VDD, 0.91% VSS; top 3.51% VDD, 3.47% VSS at the engines (the offset table 1.42%) | engine met; top open (pending) | engine run e2 (runs/engine_route/ir_e2.txt), top whole run t3 | 86bad4f |
+| DRC in the sampled windows | clean | engine: 45 markers of V1.S.3; top: 130 of V1.S.3 and 8 of M6.S.2 | open at both levels (pending) | engine whole run e2, top whole run t3 | 86bad4f |
+| LVS (metal traced to pins) | clean | engine clean; top: one short, net9041 into u_engine1's margin | engine met, top open (pending) | engine whole run e2, top whole run t3 | 86bad4f |
+| partition utilization | 52% | 52.0% as sized, 57.3% in the final engine | met as sized | `make check-physical` on the final databases of e2 and t3 (runs/own_checks_t3.txt) | 86bad4f |
+| aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` on the final databases of e2 and t3 (runs/own_checks_t3.txt) | 86bad4f |
+| channel between the pairs | at most 12 um | 11.38 um | met | `make check-physical` on the final databases of e2 and t3 (runs/own_checks_t3.txt) | 86bad4f |
+| SLVT share | at most 28% of cells | 9.6% engine, 9.4% top | met | `make check-physical` on the final databases of e2 and t3 (runs/own_checks_t3.txt) | 86bad4f |
+| scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` on the final netlists of e2 and t3 (runs/netlist_sims_t3.txt) | 86bad4f |
 | ingress and egress latency | 5 and 6 cycles | 5 and 5, RTL assertions in every bench run | within | `signoff run signoff/cce_top.toml --only design,bench` | b68ca17 |
 
-The known misses are in signoff/pending. The engine's grid feeds its M1 rails from M5 straps every 5.4 um with nothing on M2, which leaves 1.5% of drop at clock buffers, and the router does not know the deck's 30 nm corner-to-corner rule for V1, which it breaks about once a window. At the top, the ECO stage wrote its database after extraction, which drops the router's patches, and the top's routing check then failed; the stage is mended, but the top was not routed again in this pass. Its IR drop of 5.7% sits at the offset table, whose cause is not yet found. The engine is 26% over the planned 24,000 cells even at the smallest WAYS: the decoder's read-ahead during a drain and the compress unit's eight-byte test and extension read, which the review of the specification called for, cost about 3,800 cells.
+The known misses are in signoff/pending. At the top, signoff's drop map draws each engine's current into the grid at the middle of its M6 supply pins, and the top's M7 straps pass that line at 1.1 um and more, so the engines read 3.5%; straps over the engines' middles and a denser M8 need a new top route. A spine net runs in the margin that the engine's abstract leaves open along its edges, which LVS reports as a short into u_engine1; the abstract needs obstructions to the block's edges. Neither level's router knows the deck's 30 nm corner-to-corner rule for V1. Flat timing finds 2.1 ps of hold missing at the engines' outputs, where the top's ECO repairs against the engine's views with no margin. The engine is 26% over the planned 24,000 cells even at the smallest WAYS: the decoder's read-ahead during a drain and the compress unit's eight-byte test and extension read, which the review of the specification called for, cost about 3,800 cells.
 
 ## Building and testing
 
@@ -63,7 +64,7 @@ Other targets:
 | `make top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds` | the same for the top |
 | `make early` | `signoff run --early` on each level |
 | `make check-floorplan` | the floorplan check on the placed engine |
-| `make check-physical` on the final databases (runs/own_checks_final.txt) | utilization, aspect, channels, pin sides and order, macro orientation, routing layers, SLVT share and scan chains at both levels |
+| `make check-physical` | utilization, aspect, channels, pin sides and order, macro orientation, routing layers, SLVT share and scan chains at both levels |
 | `make flat-timing` | both levels timed flat in every mode at SS and FF from the final netlists and SPEF, with the clock arrival at the partition ports |
 | `make scan-sim`, `reset-sim`, `bist-sim` | scan shift through every chain, the four-state reset run and memory BIST, on the final netlists |
 
