@@ -5,10 +5,63 @@
 # stay, so no wire moves, and the swaps join the list that the final stage applies. In the session that swaps a
 # flip-flop's master, OpenSTA then reads setup wrongly (-1,330 ps at the end of engine run e2, where a new session
 # on the same database and parasitics read +10.5 ps), so setup is judged again after the final stage.
+# Paths through a hardened block's outputs keep 15 ps: timed flat, the top's paths from the engines' out_data
+# registers read about 14 ps less hold slack at FF than through the engine's views (top run t3: +11.5 ps through
+# the view and -2.1 ps flat into g_pair[0].egress_data[67], where the view's clock-to-output is 204 ps and the
+# flat path 190 ps).
 set hold_margin 3.0
+set block_margin 15.0
 set setup_floor 40.0
 set swapped_for_hold 0
 set slower {SL L L R}
+set block_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend block_outputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+}
+# the paths through block outputs are listed by one report on the database as routed, and the cell that drives
+# each endpoint goes to RVT, all together. Reading the points of such paths in Tcl stopped OpenSTA (top run t5),
+# so their endpoints are read from the report's text. At the top these paths run from an engine output through
+# one gate into a register.
+set block_swaps {}
+if {[llength $block_outputs]} {
+    sta::redirect_string_begin
+    report_checks -through $block_outputs -path_delay min -scenes fast -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $block_margin -format end
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> endpoint slack]} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $endpoint]] -filter "direction == output"]
+        if {[llength $driver] != 1 || [get_cells -quiet -of_objects $driver] eq ""} {
+            puts "hold swap: $slack ps at $endpoint through a block output, with no single driving gate"
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set setup [get_property $driver slack_max]
+        if {[[$inst getMaster] isBlock] || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> base]
+                || $setup eq "" || $setup < $setup_floor} {
+            puts "hold swap: $slack ps at $endpoint through a block output, with nothing to swap"
+            continue
+        }
+        dict set block_swaps [$inst getName] [list $inst ${base}_ASAP7_75t_R $setup $slack]
+    }
+}
+dict for {name swap} $block_swaps {
+    lassign $swap inst twin_name setup slack
+    puts [format "hold swap: %s from %s to %s through a block output (hold %.1f ps, setup slack there %.1f ps)" $name \
+        [[$inst getMaster] getName] $twin_name $slack $setup]
+    $inst swapMaster [[ord::get_db] findMaster $twin_name]
+    lappend ::eco_swaps [list $name $twin_name]
+    incr swapped_for_hold
+}
+
 for {set round 0} {$round < 300} {incr round} {
     set path [lindex [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack] 0]
     if {$path eq "" || [get_property $path slack] >= $hold_margin} {
