@@ -35,7 +35,7 @@ cce_top,exceptions,12
 cce_top,hold_slack_ns,0.004526
 cce_top,max_delays_ns,1
 cce_top,period_ns,1.111
-cce_top,power_mw,340.167
+cce_top,power_mw,340.165
 cce_top,setup_slack_ns,0.022581
 cce_top,synth_cells,17337
 cce_top,timed_endpoints,43452

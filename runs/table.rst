@@ -102,3 +102,11 @@ Slack is the worst at SS for setup and at FF for hold, in ns, over the four mode
      - 0
      - 0 (router); 130 V1.S.3 and 8 M6.S.2 markers (DRC deck)
      - 56,484 (global route)
+   * - :doc:`top_grid_tree` (t5)
+     - top final, whole signoff
+     - met in every mode (extracted); flat +0.0166
+     - 0
+     - met (signoff); flat +0.0014
+     - 0
+     - 0 (router); 130 V1.S.3 and 8 M6.S.2 markers (DRC deck)
+     - 56,484 (t3's global route; t5 swapped 62 cells)

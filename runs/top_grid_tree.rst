@@ -1,5 +1,5 @@
-Top run t3: grid, tree and ECO
-==============================
+Top runs t3 and t5: grid, tree and ECO
+=====================================
 
 Run t3 took the top from its floorplan (unchanged) through a new power grid, placement, a changed clock tree stage, global and detailed routing, the ECO stage as it now stands, fill, GDS and views, against engine run e2. It answers the misses of the whole run on the ECO'd top of run t1 (top_signoff): routing markers from lost patches, IR drop, port skew, clock slew and one slew pin. The stages ran on eight threads in build/t3 and were then copied into make's folder build/cce_top.
 
@@ -100,11 +100,33 @@ Flat timing. make flat-timing on signoff's final netlists and parasitics of e2 a
 
 Netlist simulations and own checks. make scan-sim, reset-sim and bist-sim on the same netlists pass (netlist_sims_t3.txt): every chain shifts at its traced length, no control output is unknown after reset, and BIST passes all 37 macros in 3,554 core cycles. make check-physical passes at both levels (own_checks_t3.txt): SLVT 9.4% of the top's cells and 9.6% of the engine's, chains of at most 477 and 407.
 
+Run t5: hold margin at the engine outputs
+----------------------------------------
+
+Through the engine's fast view, the path from u_engine1's out_data[67] to g_pair[0].egress_data[67] had +11.5 ps of hold at FF; flat, -2.1 ps. The view gives the engine's clock-to-output as 204 ps, where the flat path from the engine's clock pin through its out_data register and port buffer takes 190 ps. The ECO's hold swaps (flow/hold_swap.tcl) now keep 15 ps on paths through a hardened block's outputs. The paths are listed by one report on the extracted database, and the gate that drives each endpoint goes to RVT, all together; reading the points of these paths in Tcl stopped OpenSTA in four attempts (three assertion failures and a segmentation fault, with and without swaps before it), so the endpoints are read from the report's text.
+
+Run t5 is t3 with the ECO stage's last part run again on t3's rerouted database (extraction, slew swaps, hold swaps), then fill, GDS and views. It swapped 62 AO22 gates from SLVT to RVT, each with over 538 ps of setup slack, besides t3's slew swap and two flip-flop swaps. No wire moved.
+
+.. list-table:: Flat timing at FF and SS, every mode (make flat-timing)
+   :header-rows: 1
+
+   * - run
+     - hold at FF
+     - setup at SS (func, bist)
+   * - t3
+     - -2.1 ps, 32 endpoints
+     - +16.6 ps
+   * - t5
+     - +1.4 ps
+     - +16.6 ps
+
+The whole run of t5 (signoff run signoff/cce_top.toml -j 12 --record, top_grid_tree/signoff_t5.txt) is the top's sign-off record of this pass. It ended SIGNOFF OPEN: 25 checks pass, slack in all 72 items, routing, electrical, clocks, gatesim, equivalence, power (340.2 mW) and mutants (27 of 30, 17 of 20) among them, and ir, drc, lvs and levels are open with the figures of t3, since its layout differs only in the swapped cells: 3.51% and 3.47% of drop at the engines, the short into u_engine1, 130 markers of V1.S.3 and 8 of M6.S.2, and the engine's own open drc. It wrote the top's rows of runs/signoff.csv. make scan-sim, reset-sim and bist-sim pass on its netlist (netlist_sims_t5.txt), and make check-physical passes (own_checks_t5.txt, SLVT 9.1% of the top's cells).
+
 Open
 ----
 
 - IR drop at the engines (3.5% against 2%): M7 straps over the engines' middles and a denser M8, then a new top route.
 - LVS short into u_engine1's margin: an engine abstract with obstructions to its edges.
 - V1.S.3 at both levels: a router that knows the 30 nm corner rule for V1.
-- M6.S.2 at four east pins: not traced.
-- Flat hold at the engine outputs (-2.1 ps): a hold margin of about 5 ps at the engine ports in the top's ECO.
+- M6.S.2 at four east pins (reg_wdata[31], scan_in[19], scan_in[41], scan_out[50]): each 32 nm pin bar starts 34 nm east of its access via's M6 pad, a notch that the router does not check; taller pins or another access, and a new route.
+- The engine's fast view gives clock-to-output 14 ps longer than the flat path at out_data; the views' writing is not traced further, and the ECO keeps 15 ps at block outputs instead.

@@ -4,7 +4,7 @@ magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MH
 
 ![Final top: four engine partitions beside the spine](runs/top_grid_tree/final.png)
 
-**The design is not signed off.** Both levels are routed, filled and streamed to GDS, and each has had a whole `signoff run` in every mode and corner (engine run e2, top run t3). The engine ends SIGNOFF OPEN: timing, routing, LVS, IR drop and the rest pass, and one via spacing rule (V1.S.3) is open. At the top, timing, routing, electrical, clocks and mutants pass; the IR drop at the engines (3.5% against 2%), one LVS short into an engine's margin and two DRC rules are open. Flat timing across both levels passes setup and misses hold at FF by 2.1 ps at the engine outputs. Every miss is listed with its figure and cause in signoff/pending and in the run records.
+**The design is not signed off.** Both levels are routed, filled and streamed to GDS, and each has had a whole `signoff run` in every mode and corner (engine run e2, top run t5). The engine ends SIGNOFF OPEN: timing, routing, LVS, IR drop and the rest pass, and one via spacing rule (V1.S.3) is open. The top ends SIGNOFF OPEN too: 25 checks pass, timing, routing, electrical, clocks and mutants among them, and the IR drop at the engines (3.5% against 2%), one LVS short into an engine's margin and two DRC rules are open. Flat timing across both levels passes in every mode at SS and FF. Every miss is listed with its figure and cause in signoff/pending and in the run records.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -16,31 +16,31 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | fill-only rate | | 15.57 bytes a cycle | no limit | bench run rates | b68ca17 |
 | compress rate at 2 KiB a chunk, incompressible | about 8 and 5.3 in the plan | 7.59 and 5.20 | near the plan | bench run rates | b68ca17 |
 | memory BIST, all 37 macros | at most 20,000 core cycles | 3,554 on the RTL and on the final netlists | met | bench run bist, `make bist-sim` | b68ca17 |
-| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim) | met | gatesim in engine whole run e2 and top whole run t3 | 86bad4f |
+| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim) | met | gatesim in engine whole run e2 and top whole run t5 | 86bad4f |
 | line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% of lines | met | `--only coverage`, also in CI | b68ca17 |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | top whole run t3 | 86bad4f |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | top whole run t5 | 86bad4f |
 | mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | engine whole run e2 | 86bad4f |
-| engine cells at synthesis | about 24,000 (WAYS 2 to 4) | 30,258 at WAYS 2 | open (pending engine_cells) | engine whole run r10 | b68ca17 |
+| engine cells at synthesis | about 24,000 (WAYS 2 to 4) | 30,258 at WAYS 2 | open (pending engine_cells) | engine whole run e2 | b68ca17 |
 | top cells at synthesis | about 16,000 | 17,337 | over the estimate | runs/top_place_eleven_chains.rst | c2c4362 |
 | engine timing, extracted, every mode | met at SS and FF | setup +10.5 ps, hold +3.7 ps | met | engine whole run e2 (runs/engine_route/signoff_e2.txt) | 86bad4f |
-| top timing, extracted, every mode | met at SS and FF | met in all 72 items (signoff slack) | met | top whole run t3 (runs/top_grid_tree/signoff_t3.txt) | 86bad4f |
-| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | met at both levels | met | engine whole run e2, top whole run t3 | 86bad4f |
-| flat timing, both levels, every mode | met at SS and FF | setup +16.6 ps; hold -2.1 ps at FF on 32 engine-output paths | open (pending flat_hold) | `make flat-timing` on the final netlists of e2 and t3 (runs/flat_timing_t3.txt) | 86bad4f |
-| scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass | met | `make scan-sim reset-sim bist-sim` on the final netlists of e2 and t3 (runs/netlist_sims_t3.txt) | 86bad4f |
+| top timing, extracted, every mode | met at SS and FF | met in all 72 items (signoff slack) | met | top whole run t5 (runs/top_grid_tree/signoff_t5.txt) | 86bad4f |
+| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | met at both levels | met | engine whole run e2, top whole run t5 | 86bad4f |
+| flat timing, both levels, every mode | met at SS and FF | setup +16.6 ps, hold +1.4 ps (t3: hold -2.1 ps at the engine outputs) | met | `make flat-timing` on the final netlists of e2 and t5 (runs/flat_timing_t5.txt) | 7aa5e88 |
+| scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass | met | `make scan-sim reset-sim bist-sim` on the final netlists of e2 and t5 (runs/netlist_sims_t5.txt) | 7aa5e88 |
 | engine routing | clean | 0 violations, no wire above M6 | met | engine whole run e2 | 86bad4f |
-| top routing | clean, no global-route overflow | no overflow, no wire above M7, 0 violations | met | top whole run t3 (runs/top_grid_tree.rst) | 86bad4f |
-| power, workload | | engine 82.3 mW, top 340.2 mW with the four engines | no limit | engine whole run e2, top whole run t3 | 86bad4f |
-| static IR drop | 1% engine, 2% top | engine 0.95% VDD, 0.91% VSS; top 3.51% VDD, 3.47% VSS at the engines (the offset table 1.42%) | engine met; top open (pending) | engine run e2 (runs/engine_route/ir_e2.txt), top whole run t3 | 86bad4f |
-| DRC in the sampled windows | clean | engine: 45 markers of V1.S.3; top: 130 of V1.S.3 and 8 of M6.S.2 | open at both levels (pending) | engine whole run e2, top whole run t3 | 86bad4f |
-| LVS (metal traced to pins) | clean | engine clean; top: one short, net9041 into u_engine1's margin | engine met, top open (pending) | engine whole run e2, top whole run t3 | 86bad4f |
-| partition utilization | 52% | 52.0% as sized, 57.3% in the final engine | met as sized | `make check-physical` on the final databases of e2 and t3 (runs/own_checks_t3.txt) | 86bad4f |
-| aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` on the final databases of e2 and t3 (runs/own_checks_t3.txt) | 86bad4f |
-| channel between the pairs | at most 12 um | 11.38 um | met | `make check-physical` on the final databases of e2 and t3 (runs/own_checks_t3.txt) | 86bad4f |
-| SLVT share | at most 28% of cells | 9.6% engine, 9.4% top | met | `make check-physical` on the final databases of e2 and t3 (runs/own_checks_t3.txt) | 86bad4f |
-| scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` on the final netlists of e2 and t3 (runs/netlist_sims_t3.txt) | 86bad4f |
+| top routing | clean, no global-route overflow | no overflow, no wire above M7, 0 violations | met | top whole run t5 (runs/top_grid_tree.rst) | 7aa5e88 |
+| power, workload | | engine 82.3 mW, top 340.2 mW with the four engines | no limit | engine whole run e2, top whole run t5 | 7aa5e88 |
+| static IR drop | 1% engine, 2% top | engine 0.95% VDD, 0.91% VSS; top 3.51% VDD, 3.47% VSS at the engines (the offset table 1.42%) | engine met; top open (pending) | engine run e2 (runs/engine_route/ir_e2.txt), top whole run t5 | 7aa5e88 |
+| DRC in the sampled windows | clean | engine: 45 markers of V1.S.3; top: 130 of V1.S.3 and 8 of M6.S.2 | open at both levels (pending) | engine whole run e2, top whole run t5 | 7aa5e88 |
+| LVS (metal traced to pins) | clean | engine clean; top: one short, net9041 into u_engine1's margin | engine met, top open (pending) | engine whole run e2, top whole run t5 | 7aa5e88 |
+| partition utilization | 52% | 52.0% as sized, 57.3% in the final engine | met as sized | `make check-physical` on the final databases of e2 and t5 (runs/own_checks_t5.txt) | 7aa5e88 |
+| aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` on the final databases of e2 and t5 (runs/own_checks_t5.txt) | 7aa5e88 |
+| channel between the pairs | at most 12 um | 11.38 um | met | `make check-physical` on the final databases of e2 and t5 (runs/own_checks_t5.txt) | 7aa5e88 |
+| SLVT share | at most 28% of cells | 9.6% engine, 9.1% top | met | `make check-physical` on the final databases of e2 and t5 (runs/own_checks_t5.txt) | 7aa5e88 |
+| scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` on the final netlists of e2 and t5 (runs/netlist_sims_t5.txt) | 7aa5e88 |
 | ingress and egress latency | 5 and 6 cycles | 5 and 5, RTL assertions in every bench run | within | `signoff run signoff/cce_top.toml --only design,bench` | b68ca17 |
 
-The known misses are in signoff/pending. At the top, signoff's drop map draws each engine's current into the grid at the middle of its M6 supply pins, and the top's M7 straps pass that line at 1.1 um and more, so the engines read 3.5%; straps over the engines' middles and a denser M8 need a new top route. A spine net runs in the margin that the engine's abstract leaves open along its edges, which LVS reports as a short into u_engine1; the abstract needs obstructions to the block's edges. Neither level's router knows the deck's 30 nm corner-to-corner rule for V1. Flat timing finds 2.1 ps of hold missing at the engines' outputs, where the top's ECO repairs against the engine's views with no margin. The engine is 26% over the planned 24,000 cells even at the smallest WAYS: the decoder's read-ahead during a drain and the compress unit's eight-byte test and extension read, which the review of the specification called for, cost about 3,800 cells.
+The known misses are in signoff/pending. At the top, signoff's drop map draws each engine's current into the grid at the middle of its M6 supply pins, and the top's M7 straps pass that line at 1.1 um and more, so the engines read 3.5%; straps over the engines' middles and a denser M8 need a new top route. A spine net runs in the margin that the engine's abstract leaves open along its edges, which LVS reports as a short into u_engine1; the abstract needs obstructions to the block's edges. Neither level's router knows the deck's 30 nm corner-to-corner rule for V1. Through the engine's views, hold at the engines' outputs reads about 14 ps better than flat, so the top's ECO keeps 15 ps there; flat timing then passes. The engine is 26% over the planned 24,000 cells even at the smallest WAYS: the decoder's read-ahead during a drain and the compress unit's eight-byte test and extension read, which the review of the specification called for, cost about 3,800 cells.
 
 ## Building and testing
 
@@ -50,7 +50,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests and the check that the bench cases are current, the file-list lint, the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the flow of cce_engine through placement with its constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on both levels. It closes with a count of passed and failed steps, and took 18 minutes on 15 cores from a clean clone.
+It runs the reference model's tests and the check that the bench cases are current, the file-list lint, the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the flow of cce_engine through placement with its constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on both levels. It closes with a count of passed and failed steps, and took 18 minutes on 15 cores from a clean clone (39 minutes beside other runs).
 
 Other targets:
 
