@@ -1,5 +1,5 @@
 Top runs t3 and t5: grid, tree and ECO
-=====================================
+======================================
 
 Run t3 took the top from its floorplan (unchanged) through a new power grid, placement, a changed clock tree stage, global and detailed routing, the ECO stage as it now stands, fill, GDS and views, against engine run e2. It answers the misses of the whole run on the ECO'd top of run t1 (top_signoff): routing markers from lost patches, IR drop, port skew, clock slew and one slew pin. The stages ran on eight threads in build/t3 and were then copied into make's folder build/cce_top.
 
