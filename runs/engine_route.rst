@@ -140,6 +140,8 @@ The engine's latest clock arrival in its slow view rose from 289.8 to 323.9 ps (
      - +10.5 ps, +3.7 ps
      - 45 markers of V1.S.3
 
+.. image:: engine_route/final_e2.png
+
 The whole run of e2 (build/cce_engine, --record, engine_route/signoff_e2.txt) passed 25 checks with timing in every mode and corner, gatesim 24 of 24, equivalence, lvs, routing, electrical, clocks and mutants, and its power is 82.3 mW. Its verdict was SIGNOFF FAIL only because the two IR rows of signoff/pending no longer failed (signoff asks for such rows to be removed). With the rows removed, the same database was run whole again (-j 8, --record, engine_route/signoff_e2b.txt) and ended SIGNOFF OPEN: 26 checks pass, ir among them, and drc stays open on V1.S.3.
 
 Open

@@ -47,6 +47,10 @@ Routing
 
 Global routing left no overflow; M3 was the fullest layer at 39.2%, then M5 at 34.4% and M7 at 23.1%, with 290,676 um of wire.
 
+.. image:: top_grid_tree/congestion.png
+
+The congestion map (flow/congestion_picture.tcl: the GUI's routing congestion heat map after global routing again in its own session, on t3's global-route database) shows the spine fullest from the channel up to the offset table, as in t1, and the engines full since they block M1 to M6 over their area.
+
 ECO
 ---
 

@@ -17,7 +17,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | compress rate at 2 KiB a chunk, incompressible | about 8 and 5.3 in the plan | 7.59 and 5.20 | near the plan | bench run rates | b68ca17 |
 | memory BIST, all 37 macros | at most 20,000 core cycles | 3,554 on the RTL and on the final netlists | met | bench run bist, `make bist-sim` | b68ca17 |
 | bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim) | met | gatesim in engine whole run e2 and top whole run t5 | 86bad4f |
-| line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% of lines | met | `--only coverage`, also in CI | b68ca17 |
+| line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% and 99.6% | met | top whole run t5, engine whole run e2; also in CI | b68ca17 |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | top whole run t5 | 86bad4f |
 | mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | engine whole run e2 | 86bad4f |
 | engine cells at synthesis | about 24,000 (WAYS 2 to 4) | 30,258 at WAYS 2 | open (pending engine_cells) | engine whole run e2 | b68ca17 |
