@@ -20,3 +20,8 @@ name = "core_clk"
 modes = ["shift", "capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline of the partition at 52% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 13250

@@ -63,3 +63,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_sustained_bytes_per_cycle"
 min = 15.0
+
+# outline of the block from four partitions at 52% utilization, the spine and the channels, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 63900
