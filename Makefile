@@ -1,6 +1,6 @@
 FLOW_DIR := $(CURDIR)/flow
 BUILD := build
-THREADS := 4
+THREADS := 8
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 MODES := func bist shift capture
 SHELL := bash
@@ -57,19 +57,19 @@ engine-floorplan: $(BUILD)/cce_engine/floorplan.odb
 engine-place: $(BUILD)/cce_engine/place.odb
 engine-views: $(BUILD)/cce_engine/cce_engine_slow.lib
 
-$(BUILD)/cce_engine/floorplan.odb: $(BUILD)/cce_engine/1_synth.v $(SEQ_LIBS) $(FLOW_DIR)/cce_engine_floorplan.tcl $(FLOW_DIR)/cce_engine_settings.tcl
+$(BUILD)/cce_engine/floorplan.odb: $(BUILD)/cce_engine/1_synth.v $(SEQ_LIBS) $(FLOW_DIR)/cce_engine_floorplan.tcl $(FLOW_DIR)/cce_engine_settings.tcl $(FLOW_DIR)/pin_geometry.tcl
 	$(call STAGE,cce_engine,cce_engine_floorplan)
 
-$(BUILD)/cce_engine/pdn.odb: $(BUILD)/cce_engine/floorplan.odb $(FLOW_DIR)/cce_engine_pdn.tcl
+$(BUILD)/cce_engine/pdn.odb: $(BUILD)/cce_engine/floorplan.odb $(FLOW_DIR)/cce_engine_pdn.tcl $(FLOW_DIR)/abstract.tcl
 	$(call STAGE,cce_engine,cce_engine_pdn)
 
 $(BUILD)/cce_engine/cce_engine.lef: $(BUILD)/cce_engine/pdn.odb
 
 # one corner a session: with several loaded, the fast view would get the slow clock-to-output
 VIEWS = for corner in slow typical fast; do export CORNER=$$corner; $(call STAGE,$(1),views) || exit 1; done
-$(BUILD)/cce_engine/cce_engine_slow.lib: $(BUILD)/cce_engine/final.odb $(FLOW_DIR)/views.tcl
+$(BUILD)/cce_engine/cce_engine_slow.lib: $(BUILD)/cce_engine/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/abstract.tcl
 	$(call VIEWS,cce_engine)
-$(BUILD)/cce_top/cce_top_slow.lib: $(BUILD)/cce_top/final.odb $(FLOW_DIR)/views.tcl
+$(BUILD)/cce_top/cce_top_slow.lib: $(BUILD)/cce_top/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/abstract.tcl
 	$(call VIEWS,cce_top)
 
 # engine partition past placement
@@ -85,7 +85,7 @@ $(BUILD)/cce_engine/cts.odb: $(BUILD)/cce_engine/place.odb $(SEQ_LIBS) $(FLOW_DI
 $(BUILD)/cce_engine/global_route.odb: $(BUILD)/cce_engine/cts.odb $(FLOW_DIR)/cce_engine_grt.tcl
 	$(call STAGE,cce_engine,cce_engine_grt)
 
-$(BUILD)/cce_engine/route.odb: $(BUILD)/cce_engine/global_route.odb $(FLOW_DIR)/cce_engine_route.tcl
+$(BUILD)/cce_engine/route.odb: $(BUILD)/cce_engine/global_route.odb $(FLOW_DIR)/cce_engine_route.tcl $(FLOW_DIR)/via_rules.tcl
 	$(call STAGE,cce_engine,cce_engine_route)
 
 # the ECO, fill and the final database, and the GDS from its DEF. The register files have no layout of their own.
@@ -96,7 +96,8 @@ top-final: $(BUILD)/cce_top/final.odb
 top-gds: $(BUILD)/cce_top/final.gds
 
 # the last misses on extracted wires are repaired on the routed database, and only the touched nets are routed again
-$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(FLOW_DIR)/eco.tcl
+ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,eco.tcl port_buffers.tcl supply_moves.tcl setup_swap.tcl slew_swap.tcl hold_swap.tcl via_rules.tcl)
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(ECO_SCRIPTS)
 	$(call STAGE,$*,eco)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/eco.odb $(FLOW_DIR)/final.tcl
@@ -122,7 +123,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb
 top-floorplan: $(BUILD)/cce_top/floorplan.odb
 top-place: $(BUILD)/cce_top/place.odb
 
-$(BUILD)/cce_top/floorplan.odb: $(BUILD)/cce_top/1_synth.v $(SEQ_LIBS) $(BUILD)/cce_engine/cce_engine.lef $(FLOW_DIR)/cce_top_floorplan.tcl $(FLOW_DIR)/cce_top_settings.tcl
+$(BUILD)/cce_top/floorplan.odb: $(BUILD)/cce_top/1_synth.v $(SEQ_LIBS) $(BUILD)/cce_engine/cce_engine.lef $(FLOW_DIR)/cce_top_floorplan.tcl $(FLOW_DIR)/cce_top_settings.tcl $(FLOW_DIR)/pin_geometry.tcl
 	$(call STAGE,cce_top,cce_top_floorplan)
 
 $(BUILD)/cce_top/pdn.odb: $(BUILD)/cce_top/floorplan.odb $(FLOW_DIR)/cce_top_pdn.tcl
@@ -150,6 +151,7 @@ ci:
 
 # the file lists are linted as the lists stand, so a missing or extra file shows here.
 LINT := verilator --lint-only -Wno-fatal -Wno-lint -Wno-style \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v sim/fakeregfile_128x64.v sim/fakeregfile_32x46.v
 check-files:
 	test -z "$(filter-out $(TOP_FILES),$(wildcard rtl/*.sv))" || { echo "not in design.json: $(filter-out $(TOP_FILES),$(wildcard rtl/*.sv))"; false; }

@@ -16,6 +16,7 @@
     "rtl/cce_engine_drain.sv",
     "rtl/cce_engine_ingress.sv",
     "rtl/cce_engine_memory_mux.sv",
+    "rtl/cce_bist_mux.sv",
     "rtl/cce_sram_128x64.sv",
     "rtl/cce_engine.sv"
   ],

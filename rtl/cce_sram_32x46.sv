@@ -51,13 +51,48 @@ module cce_sram_32x46 (
     write_mask_q <= write_mask;
   end
 
-  // bist multiplexer
-  assign macro_read_enable = bist_mode ? bist_read_enable : read_enable_q;
-  assign macro_read_address = bist_mode ? bist_read_address : read_address_q;
-  assign macro_write_enable = bist_mode ? bist_write_enable : write_enable_q;
-  assign macro_write_address = bist_mode ? bist_write_address : write_address_q;
-  assign macro_write_data = bist_mode ? bist_write_data : write_data_q;
-  assign macro_write_mask = bist_mode ? bist_write_mask : write_mask_q;
+  // bist multiplexers
+  cce_bist_mux #(.WIDTH(1)) u_read_enable_mux (
+    .bist_mode(bist_mode),
+    .functional(read_enable_q),
+    .bist(bist_read_enable),
+    .selected(macro_read_enable)
+  );
+
+  cce_bist_mux #(.WIDTH(5)) u_read_address_mux (
+    .bist_mode(bist_mode),
+    .functional(read_address_q),
+    .bist(bist_read_address),
+    .selected(macro_read_address)
+  );
+
+  cce_bist_mux #(.WIDTH(1)) u_write_enable_mux (
+    .bist_mode(bist_mode),
+    .functional(write_enable_q),
+    .bist(bist_write_enable),
+    .selected(macro_write_enable)
+  );
+
+  cce_bist_mux #(.WIDTH(5)) u_write_address_mux (
+    .bist_mode(bist_mode),
+    .functional(write_address_q),
+    .bist(bist_write_address),
+    .selected(macro_write_address)
+  );
+
+  cce_bist_mux #(.WIDTH(46)) u_write_data_mux (
+    .bist_mode(bist_mode),
+    .functional(write_data_q),
+    .bist(bist_write_data),
+    .selected(macro_write_data)
+  );
+
+  cce_bist_mux #(.WIDTH(46)) u_write_mask_mux (
+    .bist_mode(bist_mode),
+    .functional(write_mask_q),
+    .bist(bist_write_mask),
+    .selected(macro_write_mask)
+  );
 
   fakeregfile_32x46 u_macro (
     .rclk(clock),

@@ -22,7 +22,8 @@ fi
 mkdir -p "$build"
 
 declare -A sources
-sources[tb_sram_wrapper]="sim/fakeregfile_128x64.v sim/fakeregfile_32x46.v rtl/cce_sram_128x64.sv rtl/cce_sram_32x46.sv"
+kit_logic="${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v ${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+sources[tb_sram_wrapper]="sim/fakeregfile_128x64.v sim/fakeregfile_32x46.v $kit_logic rtl/cce_bist_mux.sv rtl/cce_sram_128x64.sv rtl/cce_sram_32x46.sv"
 sources[tb_engine_bist]="${sources[tb_sram_wrapper]} rtl/cce_engine_bist.sv"
 sources[tb_sync]="rtl/cce_reset_sync.sv rtl/cce_sync.sv"
 sources[tb_clock_gate]="$kit_cells rtl/cce_clock_gate.sv"

@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 ways=${1:-}
 seed=${2:-1}
 build=${BUILD:-$root/build/compress/unit}${ways:+-ways$ways}
+kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 
 package="$root/rtl/cce_pkg.sv"
@@ -22,7 +23,7 @@ chunks=$(cat "$build/cases/count")
 
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_compress -Mdir "$build/obj" -o tb_compress \
-  "$package" "$root/sim/fakeregfile_128x64.v" "$root/rtl/cce_sram_128x64.sv" \
+  "$package" "$root/sim/fakeregfile_128x64.v" "$kit/asap7sc7p5t_AO_RVT_TT_201020.v" "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$root/rtl/cce_bist_mux.sv" "$root/rtl/cce_sram_128x64.sv" \
   "$root/rtl/cce_hash.sv" "$root/rtl/cce_bucket_update.sv" "$root/rtl/cce_candidate.sv" \
   "$root/rtl/cce_parse.sv" "$root/rtl/cce_encoder.sv" "$root/rtl/cce_packer.sv" \
   "$root/rtl/cce_compress.sv" "$root/tests/unit/compress/tb_compress.sv" > "$build/verilator.log"
@@ -48,7 +49,7 @@ for run in "full_percent=0 write_mode=0 max_cycles=1043" "full_percent=30 write_
 done
 # four-state run of the first chunks in Icarus
 if ! iverilog -g2012 -o "$build/tb_compress.vvp" -s tb_compress \
-  "$package" "$root/sim/fakeregfile_128x64.v" "$root/rtl/cce_sram_128x64.sv" \
+  "$package" "$root/sim/fakeregfile_128x64.v" "$kit/asap7sc7p5t_AO_RVT_TT_201020.v" "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$root/rtl/cce_bist_mux.sv" "$root/rtl/cce_sram_128x64.sv" \
   "$root/rtl/cce_hash.sv" "$root/rtl/cce_bucket_update.sv" "$root/rtl/cce_candidate.sv" \
   "$root/rtl/cce_parse.sv" "$root/rtl/cce_encoder.sv" "$root/rtl/cce_packer.sv" \
   "$root/rtl/cce_compress.sv" "$root/tests/unit/compress/tb_compress.sv" > "$build/iverilog.log" 2>&1; then

@@ -3,6 +3,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/engine/unit}
+kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 
 python3 "$root/tests/unit/engine/make_cases.py" "$build/cases" --seed 1 > "$build/cases.log"
@@ -10,13 +11,13 @@ chunks=$(cat "$build/cases/decoder/count")
 
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_decoder -Mdir "$build/decoder_obj" -o tb_decoder \
-  "$root/sim/fakeregfile_128x64.v" "$root/rtl/cce_sram_128x64.sv" \
+  "$root/sim/fakeregfile_128x64.v" "$kit/asap7sc7p5t_AO_RVT_TT_201020.v" "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$root/rtl/cce_bist_mux.sv" "$root/rtl/cce_sram_128x64.sv" \
   "$root/rtl/cce_decoder_parser.sv" "$root/rtl/cce_decoder.sv" \
   "$root/tests/unit/engine/tb_decoder.sv" > "$build/decoder_verilator.log"
 
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_engine -Mdir "$build/engine_obj" -o tb_engine \
-  "$root/rtl/cce_pkg.sv" "$root/sim/fakeregfile_128x64.v" "$root/rtl/cce_sram_128x64.sv" \
+  "$root/rtl/cce_pkg.sv" "$root/sim/fakeregfile_128x64.v" "$kit/asap7sc7p5t_AO_RVT_TT_201020.v" "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$root/rtl/cce_bist_mux.sv" "$root/rtl/cce_sram_128x64.sv" \
   "$root/rtl/cce_hash.sv" "$root/rtl/cce_bucket_update.sv" "$root/rtl/cce_candidate.sv" \
   "$root/rtl/cce_parse.sv" "$root/rtl/cce_encoder.sv" "$root/rtl/cce_packer.sv" "$root/rtl/cce_compress.sv" \
   "$root/rtl/cce_engine_bist.sv" "$root/rtl/cce_decoder_parser.sv" "$root/rtl/cce_decoder.sv" \
