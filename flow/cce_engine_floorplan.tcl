@@ -114,18 +114,18 @@ if {[llength $order] != $unplaced} {
 }
 set first_y [expr {$margin + 1.0}]
 set pin_pitch [expr {($core_height - 2.0) / ([llength $order] - 1)}]
+source flow/pin_geometry.tcl
 set pin_length 0.24
-dict set track M4 {0.012 0.048}
-dict set track M6 {0.016 0.064}
+set inner_end [pin_inner_end M6 $die_width $pin_length 0.040]
 dict set width M4 0.024
 dict set width M6 0.032
 set index 0
 foreach name $order {
     set layer [lindex $pin_layers [expr {$index % 2}]]
-    lassign [dict get $track $layer] offset pitch
-    set y [expr {$offset + $pitch * round(($first_y + $index * $pin_pitch - $offset) / $pitch)}]
-    place_pin -pin_name $name -layer $layer -location [list [expr {$die_width - $pin_length / 2}] $y] \
-        -pin_size [list $pin_length [dict get $width $layer]] -placed_status
+    set y [nearest_track $layer [expr {$first_y + $index * $pin_pitch}]]
+    set length [expr {$layer eq "M6" ? $die_width - $inner_end : $pin_length}]
+    place_pin -pin_name $name -layer $layer -location [list [expr {$die_width - $length / 2}] $y] \
+        -pin_size [list $length [dict get $width $layer]] -placed_status
     incr index
 }
 

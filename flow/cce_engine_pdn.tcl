@@ -27,4 +27,5 @@ check_power_grid -net VSS
 write_db $build/pdn.odb
 
 # abstract for the top
-write_abstract_lef -bloat_occupied_layers $build/cce_engine.lef
+source flow/abstract.tcl
+write_block_abstract $build/cce_engine.lef

@@ -77,23 +77,20 @@ proc ports {patterns} {
     }
     return [lsort -dictionary $found]
 }
-dict set track M4 {0.012 0.048}
-dict set track M5 {0.012 0.048}
-dict set track M6 {0.016 0.064}
-dict set track M7 {0.016 0.064}
+source flow/pin_geometry.tcl
 dict set width M4 0.024
 dict set width M5 0.024
 dict set width M6 0.032
 dict set width M7 0.032
 set pin_length 0.24
+set east_end [pin_inner_end M6 $die_width $pin_length 0.040]
 proc place_edge {names edge first last layers} {
-    global track width pin_length die_width die_height
+    global width pin_length die_width die_height east_end
     set pitch [expr {($last - $first) / ([llength $names] - 1)}]
     set index 0
     foreach name $names {
         set layer [lindex $layers [expr {$index % 2}]]
-        lassign [dict get $track $layer] offset spacing
-        set along [expr {$offset + $spacing * round(($first + $index * $pitch - $offset) / $spacing)}]
+        set along [nearest_track $layer [expr {$first + $index * $pitch}]]
         switch $edge {
             south {
                 set location [list $along [expr {$pin_length / 2}]]
@@ -104,8 +101,9 @@ proc place_edge {names edge first last layers} {
                 set size [list [dict get $width $layer] $pin_length]
             }
             east {
-                set location [list [expr {$die_width - $pin_length / 2}] $along]
-                set size [list $pin_length [dict get $width $layer]]
+                set length [expr {$layer eq "M6" ? $die_width - $east_end : $pin_length}]
+                set location [list [expr {$die_width - $length / 2}] $along]
+                set size [list $length [dict get $width $layer]]
             }
         }
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status

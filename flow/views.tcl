@@ -19,6 +19,7 @@ write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $de
 if {$corner eq "typical"} {
     write_verilog $build/$design.v
     if {$design ne "cce_engine"} {
-        write_abstract_lef -bloat_occupied_layers $build/$design.lef
+        source flow/abstract.tcl
+        write_block_abstract $build/$design.lef
     }
 }
