@@ -92,6 +92,7 @@ if {[llength $changed]} {
         error "global routing left overflow, listed in $build/eco_congestion.rpt"
     }
     global_connect
+    source flow/via_rules.tcl
     detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
     check_antennas -report_file $build/eco_antennas.log
     write_db $build/eco.odb
