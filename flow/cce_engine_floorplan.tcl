@@ -9,7 +9,8 @@ set dbu [$block getDefUnits]
 remove_buffers
 
 # outline
-# the core is sized for the netlist after the scan swap, which replaces each flip-flop by its larger scan twin.
+# the outline was fixed at RTL freeze, when the netlist after the scan swap filled 52% of this core. The cell
+# area is reported against it, counting each flip-flop as its larger scan twin.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,19 +25,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row 0.270
-set site 0.054
-# the height keeps the partition's aspect of 152 to 75, but never drops below a column of four banks with
-# their halos and a few rows between them.
-lassign $macro_halo halo_x halo_y
-set column_height [expr {4 * 33.6 + 3 * (2 * $halo_y + 1.08)}]
-set core_height [expr {max(sqrt($core_area * 152.0 / 75.0), $column_height)}]
-set core_height [expr {$row * ceil($core_height / $row)}]
-set core_width [expr {$site * round($core_area / $core_height / $site)}]
+lassign $core_size core_width core_height
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+puts [format "utilization: %.1f%% of the core" [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -62,6 +55,7 @@ if {[llength $history] != 4 || [llength $hash] != 4 || [llength $fifo] != 1} {
     error "expected 4 history banks, 4 hash banks and 1 output FIFO, found [llength $history], [llength $hash] and [llength $fifo]"
 }
 # origins snap to the site in x and to the M4 pitch in y, so that macro pins lie on tracks.
+set site 0.054
 proc snap {value pitch {direction floor}} {
     set steps [expr {$value / $pitch}]
     if {abs($steps - round($steps)) < 1e-6} {
@@ -86,6 +80,7 @@ set fifo_y $top_y
 place_macro -macro_name [lindex $fifo 0] -location [list $fifo_x $fifo_y] -orientation R0 -exact
 
 # halos and taps
+lassign $macro_halo halo_x halo_y
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo_x -halo_width_y $halo_y
 

@@ -64,9 +64,16 @@ foreach inst [concat $macros $cells] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set placed [expr {100.0 * $area / $core_area}]
-set setting [expr {100.0 * $utilization}]
-verdict utilization [expr {abs($placed - $utilization_target) <= $utilization_tolerance && abs($setting - $utilization_target) < 0.01}] \
-    [format "%.1f%% placed against %.0f%% +- %.0f, flow setting %.1f%%" $placed $utilization_target $utilization_tolerance $setting]
+verdict utilization [expr {abs($placed - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.1f%% placed against %.0f%% +- %.0f" $placed $utilization_target $utilization_tolerance]
+
+# outline
+# the core size is fixed in the settings since RTL freeze, with a 1.08 um margin on every side
+lassign $core_size core_width core_height
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+verdict outline [expr {abs($width - $core_width - 2.16) < 0.001 && abs($height - $core_height - 2.16) < 0.001}] \
+    [format "die %.3f x %.3f um, settings give a core of %.3f x %.3f um" $width $height $core_width $core_height]
 
 # keep-outs
 lassign $macro_halo halo_x halo_y
