@@ -181,7 +181,7 @@ pictures:
 # the engine is run whole before the top, whose check of the levels reads the engine's report. The own checks read
 # the final netlists and parasitics that signoff writes, and each runs even when another fails.
 SIGNOFF_JOBS := 8
-OWN_CHECKS := check-physical flat-timing scan-sim reset-sim bist-sim
+OWN_CHECKS := check-physical flat-timing scan-sim reset-sim bist-sim check-bist-mux
 .PHONY: signoff signoff-engine signoff-top own-checks handoff
 
 signoff: signoff-top

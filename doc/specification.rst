@@ -61,7 +61,7 @@ The worst case is 1024 literals: 33,792 bits, or 4224 bytes, an expansion of 128
 Compress algorithm
 ------------------
 
-Each engine compresses with a hash table of 512 buckets held in its four hash banks, and the chunk itself held in its four history banks. The algorithm below is exact: the reference model runs it as written, and the RTL produces the same tokens for the same data, whatever the stalls on any port. WAYS is the design's sizing parameter (rtl/cce_pkg.sv). It is set to 2, because the engine synthesized to 29,028 cells at 2, 31,272 at 3 and 34,355 at 4 (before the decoder's drain read-ahead added 1,239 cells at every WAYS, for 30,267 at 2), against a planned 24,000, and the workload's compress chunks fit the output FIFO at 2 (623 bytes a chunk on average, against 553 at 3 and 531 at 4).
+Each engine compresses with a hash table of 512 buckets held in its four hash banks, and the chunk itself held in its four history banks. The algorithm below is exact: the reference model runs it as written, and the RTL produces the same tokens for the same data, whatever the stalls on any port. WAYS is the design's sizing parameter (rtl/cce_pkg.sv). It is set to 2, the smallest value that the requirements accept, because the engine synthesized to 29,028 cells at 2, 31,272 at 3 and 34,355 at 4 under these rules, and the workload's compress chunks fit the output FIFO at 2 (623 bytes a chunk on average, against 553 at 3 and 531 at 4). The engine's size at 2 is given under Size.
 
 Memory layout
 ~~~~~~~~~~~~~
@@ -258,6 +258,189 @@ Scan
 ~~~~
 
 Every flip-flop except the reset synchronizers' first stages is a scan flip-flop. Chains hold at most 500 flip-flops, never mix clocks and never end on a synchronizer's first stage. The engine has 12 chains. The top has 4,833 scan flip-flops, so it has 11 chains: 10 on core_clk, which keeps each under 500, and 1 on mgmt_clk. Clock gates are ICG cells behind a wrapper, with their test enable on scan_en.
+
+Size
+----
+
+The requirements estimate the engine at about 24,000 cells and the top at about 16,000, so about 112,000 for the block with its four engines. The design is larger, and the figures below replace that estimate as the plan. Counts are standard cells. The nine 128x64 macros of an engine and the offset table are counted apart, and so are the four engines inside the top.
+
+.. list-table:: Cells by level, at WAYS 2
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed
+   * - engine
+     - about 24,000
+     - 31,452
+     - 33,638
+   * - top
+     - about 16,000
+     - 16,937
+     - 25,294
+   * - block, four engines and the top
+     - about 112,000
+     - 142,745
+     - 159,846
+
+The synthesized figures are those of the flow's flattened netlists after the BIST multiplexers were built from cells. The placed engine is the first placement of that netlist, through its clock tree: 28,542 cells from synthesis, 1,578 buffers of placement repair, 1,222 clock tree cells and 2,296 hold buffers. It has not reached the ECO stage, which adds the port buffers (163 in engine run e2, whose final engine held 33,303 cells). The placed top is the final database of top run t5, which was synthesized before the change and holds 5,898 hold buffers and 515 port buffers.
+
+The engine is 31% above its estimate. At WAYS 2 it synthesized to 26,503 cells before the specification's review. The eight-byte candidate test and the extension read that review row R3-1 called for brought it to 29,028, and the decoder's read-ahead during a drain (row R3-3) to 30,267, about 3,800 cells for the two. Building the BIST multiplexers from cells added 1,194 more. Each of the 1,296 macro inputs now has its own AO22 cell with a select inverter for each group of pins (54), where synthesis had merged the multiplexer into the BIST controller's pattern logic. Every register that feeds a multiplexer input, in the wrapper or in the BIST controller, also keeps an inverter, because the flip-flops that the flow maps to have only an inverted output and an AO22 cell cannot take the inversion in. In the flattened engine, 3,725 cells are inverters against 4,908 flip-flops.
+
+The tables below come from a synthesis with the flow's script and settings that keeps the hierarchy instead of flattening it, so every unit is optimized alone. Constants and equal registers then do not merge across unit boundaries (the hash banks' write masks, for example), and the engine holds 4,649 buffers against 2,909 when flattened. The sums are therefore 37,106 cells for the engine and 17,548 for the top, against 31,452 and 16,937 in the flattened netlists.
+
+.. list-table:: Engine cells by unit, hierarchical synthesis
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - cells
+     - flip-flops
+   * - compress unit, own logic
+     - u_compress
+     - 683
+     - 96
+   * - hash
+     - u_compress.u_hash
+     - 1,933
+     - 488
+   * - bucket update
+     - u_compress.u_bucket_update
+     - 1,927
+     - 383
+   * - candidates, with the eight-byte test and extension read
+     - u_compress.u_candidate
+     - 4,546
+     - 477
+   * - greedy parse
+     - u_compress.u_parse
+     - 1,149
+     - 229
+   * - token encoder
+     - u_compress.u_encoder
+     - 442
+     - 81
+   * - bit packer
+     - u_compress.u_packer
+     - 2,038
+     - 227
+   * - decoder, with the copy reads and read-ahead
+     - u_decoder
+     - 5,843
+     - 773
+   * - token parser of the decoder
+     - u_decoder.u_parser
+     - 5,185
+     - 657
+   * - engine control and chunk queue
+     - u_control
+     - 3,316
+     - 287
+   * - ingress
+     - u_ingress
+     - 175
+     - 20
+   * - drain
+     - u_drain
+     - 1,570
+     - 329
+   * - macro port sharing
+     - u_memory_mux
+     - 1,981
+     - 0
+   * - BIST controller
+     - u_bist
+     - 2,004
+     - 51
+   * - nine SRAM wrappers, registers and inverters
+     - u_hash_bank_0 to 3, u_history_bank_0 to 3, u_output_fifo
+     - 2,619
+     - 1,296
+   * - BIST multiplexers, 54
+     - the wrappers' u_*_mux
+     - 1,350
+     - 0
+   * - partition registers and glue
+     - cce_engine
+     - 345
+     - 157
+   * - total
+     -
+     - 37,106
+     - 5,551
+
+.. list-table:: Top cells by unit, hierarchical synthesis
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - cells
+     - flip-flops
+   * - source port
+     - u_source_port
+     - 687
+     - 261
+   * - descriptor queue
+     - u_desc_queue
+     - 1,800
+     - 578
+   * - distributor
+     - u_distributor
+     - 714
+     - 230
+   * - spine stages, four
+     - g_pair[0 to 1].u_ingress, u_egress
+     - 1,340
+     - 630
+   * - collector, own logic
+     - u_collector
+     - 2,080
+     - 433
+   * - collector slack buffer
+     - u_collector.u_buffer
+     - 4,452
+     - 1,645
+   * - byte packer
+     - u_collector.u_packer
+     - 3,660
+     - 484
+   * - destination port
+     - u_collector.u_dst_port
+     - 993
+     - 375
+   * - offset table wrapper, registers and inverters
+     - u_offset_table
+     - 211
+     - 104
+   * - offset table BIST multiplexers, six
+     - u_offset_table.u_*_mux
+     - 110
+     - 0
+   * - offset table BIST controller
+     - u_table_bist
+     - 335
+     - 37
+   * - BIST sequencer
+     - u_bist_sequencer
+     - 349
+     - 61
+   * - register block and its crossing
+     - u_regs, u_reg_cdc
+     - 431
+     - 111
+   * - reset synchronizers
+     - u_core_reset, u_mgmt_reset, u_mgmt_reset_core
+     - 30
+     - 9
+   * - top glue
+     - cce_top
+     - 356
+     - 2
+   * - total
+     -
+     - 17,548
+     - 4,960
 
 Floorplan
 ---------

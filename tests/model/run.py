@@ -390,7 +390,10 @@ def read_hex(path):
 
 @test
 def cases_agree_with_model():
-    cases = sorted(path for path in (ROOT / "tests" / "cases").iterdir() if path.is_dir())
+    import gen_cases
+    outputs, _ = gen_cases.build()
+    names = {pathlib.PurePath(path).parts[0] for path in outputs if len(pathlib.PurePath(path).parts) > 1}
+    cases = sorted(ROOT / "tests" / "cases" / name for name in names)
     assert cases, "no cases"
     for case in cases:
         counts = read_hex(case / "counts.hex")
