@@ -85,7 +85,7 @@ $(BUILD)/cce_engine/cts.odb: $(BUILD)/cce_engine/place.odb $(SEQ_LIBS) $(FLOW_DI
 $(BUILD)/cce_engine/global_route.odb: $(BUILD)/cce_engine/cts.odb $(FLOW_DIR)/cce_engine_grt.tcl
 	$(call STAGE,cce_engine,cce_engine_grt)
 
-$(BUILD)/cce_engine/route.odb: $(BUILD)/cce_engine/global_route.odb $(FLOW_DIR)/cce_engine_route.tcl $(FLOW_DIR)/via_rules.tcl
+$(BUILD)/cce_engine/route.odb: $(BUILD)/cce_engine/global_route.odb $(FLOW_DIR)/cce_engine_route.tcl $(FLOW_DIR)/via_rules.tcl $(FLOW_DIR)/via_supply.tcl
 	$(call STAGE,cce_engine,cce_engine_route)
 
 # the ECO, fill and the final database, and the GDS from its DEF. The register files have no layout of their own.
@@ -96,7 +96,7 @@ top-final: $(BUILD)/cce_top/final.odb
 top-gds: $(BUILD)/cce_top/final.gds
 
 # the last misses on extracted wires are repaired on the routed database, and only the touched nets are routed again
-ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,eco.tcl port_buffers.tcl supply_moves.tcl setup_swap.tcl slew_swap.tcl hold_swap.tcl via_rules.tcl)
+ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,eco.tcl port_buffers.tcl supply_moves.tcl setup_swap.tcl slew_swap.tcl hold_swap.tcl via_rules.tcl via_supply.tcl)
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(ECO_SCRIPTS)
 	$(call STAGE,$*,eco)
 

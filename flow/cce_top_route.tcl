@@ -16,6 +16,7 @@ if {![grt::have_routes]} {
 
 # detailed routing
 source flow/via_rules.tcl
+source flow/via_supply.tcl
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $build/antennas.log
 

@@ -93,6 +93,7 @@ if {[llength $changed]} {
     }
     global_connect
     source flow/via_rules.tcl
+    source flow/via_supply.tcl
     detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
     check_antennas -report_file $build/eco_antennas.log
     write_db $build/eco.odb

@@ -12,5 +12,5 @@ $(BUILD)/cce_top/cts.odb: $(BUILD)/cce_top/place.odb $(SEQ_LIBS) $(BUILD)/cce_en
 $(BUILD)/cce_top/global_route.odb: $(BUILD)/cce_top/cts.odb $(FLOW_DIR)/cce_top_grt.tcl
 	$(call STAGE,cce_top,cce_top_grt)
 
-$(BUILD)/cce_top/route.odb: $(BUILD)/cce_top/global_route.odb $(FLOW_DIR)/cce_top_route.tcl $(FLOW_DIR)/via_rules.tcl
+$(BUILD)/cce_top/route.odb: $(BUILD)/cce_top/global_route.odb $(FLOW_DIR)/cce_top_route.tcl $(FLOW_DIR)/via_rules.tcl $(FLOW_DIR)/via_supply.tcl
 	$(call STAGE,cce_top,cce_top_route)
