@@ -199,15 +199,6 @@ own-checks:
 	failed=""; for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 		test -z "$$failed" || { echo "own checks failed:$$failed"; false; }
 
-# hand-off views of the block: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints
-HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/cce_top/final.gds $(BUILD)/cce_top/cce_top_slow.lib
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/cce_top/final.gds $(HANDOFF)/cce_top.gds
-	cp $(BUILD)/cce_top/cce_top.lef $(BUILD)/cce_top/cce_top.v $(BUILD)/cce_top/cce_top.spef $(HANDOFF)/
-	cp $(foreach corner,slow typical fast,$(BUILD)/cce_top/cce_top_$(corner).lib) $(HANDOFF)/
-	cp flow/cce_top.sdc $(HANDOFF)/cce_top.sdc
-
 # stages and checks past placement, each in a file of its own
 include $(wildcard mk/*.mk)
 

@@ -1,65 +1,264 @@
 Integration notes
 =================
 
-magelang-cce is delivered as one hard block, cce_top, which contains four placements of the hardened partition cce_engine. This document gives what chip integration needs beyond the interface document: the outline and pins, the clocks, resets and modes as they are constrained, the test access, and the state of the views.
+magelang-cce is delivered as one hard block, cce_top, which contains four placements of the hardened partition cce_engine. Its ports, registers and their rules are given in the interface document.
+
+The figures here come from engine run e2 and top run t5, the last complete runs of the two levels, and each names its run. They are the figures of the hand-off files written from those runs, and a later run changes them together with the files.
 
 Outline and pins
 ----------------
 
-The block is 187.3 x 337.5 um (placement of commit c2c4362), about 1.8 times as tall as it is wide, so that its south edge faces the fabric and its north edge the memory controller.
+The block is a rectangle of 187.326 x 337.500 um (t5) with its origin at the lower left corner. It is placed with its south edge toward the fabric and its north edge toward the memory controller, and its signal pins stand on three edges:
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - group
      - ports
+     - pins (t5)
      - layers
    * - south, over the spine
+     - ingress
      - src_*, desc_*
-     - M5 and M7, alternating, spread in name order
+     - 196
+     - M5 and M7
    * - north, over the spine
+     - egress
      - dst_*, size_*, done_count
-     - M5 and M7, alternating, spread in name order
-   * - east, within 24 um of the horizontal channel
-     - core_clk, core_rst_n, mgmt_clk, mgmt_rst_n, reg_*, scan_en, test_mode, scan_in, scan_out
-     - M4 and M6, alternating
+     - 288
+     - M5 and M7
+   * - east, beside the channel between the engine pairs
+     - control and test
+     - core_clk, core_rst_n, mgmt_clk, mgmt_rst_n, reg_*, test_mode, scan_en, scan_in, scan_out
+     - 199
+     - M4 and M6
 
-Signals route on M1 to M7. M8 and M9 hold the supply mesh, a VDD and VSS pair of 1.9 um straps every 12.5 um on each layer, which the chip's bumps feed from above: a 25 um checkerboard of 16 um pads, rails alternating, 46 for VDD and 45 for VSS (scripts/bump_sources.py prints their sites). The block draws its supply from those straps only.
+The pin table (handoff/cce_top_pins.txt) gives each pin's edge, layer and the offset of its centre along the edge, and the LEF abstract gives its shape. The block routes its signals on M1 to M7, and its abstract obstructs M1 to M9 over the whole outline, so nothing of the chip may be routed across the block.
 
-Partition
----------
+The engine partition is 80.946 x 162.000 um (e2) and has its 325 signal pins on its east edge, on M4 and M6, in three groups from south to north: ingress (146 pins, in_* and ctl_start_*), control and test (42), and egress (137, out_*). The left placements (u_engine0 lower, u_engine2 upper) are R0 and the right ones (u_engine1, u_engine3) MY, so every engine faces the spine with the same order and the same offsets. The engine pin table (handoff/cce_engine_pins.txt) lists both placements. Integration never places the engine itself. Its views serve checks of the block against its parts.
 
-cce_engine is 80.9 x 162.0 um. Its 325 signal pins are all on its east edge, alternating M4 and M6, in one order from south to north: the ingress group (in_*, ctl_start_*), the control and test group (ctl_reset, ctl_reset_early, ctl_idle, core_clk, bist_*, scan_en, test_mode, scan_in, scan_out), then the egress group (out_*). Its supply pins are the M6 straps at a 5.4 um pitch. The left placements (u_engine0, u_engine2) are R0 and the right ones (u_engine1, u_engine3) MY, so every engine faces the spine with the same order.
+Supply
+------
 
-Every partition port but the two synchronous resets is registered on both sides of the edge. ctl_reset and ctl_reset_early are registered at the top and fan out unregistered to the engine's registers, so they get more of the period inside. scan_en and test_mode are not registered at either level, and scan_out comes from the last register of each chain through a port buffer. One set of budgets holds in all four placements:
+The block has one supply, VDD and VSS. Its M8 and M9 carry only the supply mesh, a VDD and VSS pair of 1.9 um straps every 12.5 um on each layer, and the abstract gives the M9 straps as the VDD and VSS pins. The chip's bumps feed the straps from above. They stand on a 25 um checkerboard of 16 um pads, 7 columns by 13 rows, centred on the block (the first centre at 18.663, 18.750 um), with VDD where the sum of row and column is even: 46 VDD and 45 VSS pads. scripts/bump_sources.py prints the points at which each pad meets its straps, which signoff's IR analysis takes as its sources.
+
+The drops of the two levels add, so the 3% limit of the specification is shared as 1% inside the engine and 2% in the top. The figures are signoff's static analysis at 0.70 V with the power of the bench's workload.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - modes
-     - input and output budget
-   * - ctl_reset, ctl_reset_early
-     - func, bist
-     - 0.5 ns
-   * - all other signal ports
-     - func, bist
-     - 0.7 ns
-   * - all signal ports
-     - shift, capture
-     - 1.0 ns
+   * - level
+     - power
+     - current per rail
+     - worst drop, VDD
+     - worst drop, VSS
+     - limit
+     - run
+   * - cce_engine, one copy
+     - 82.3 mW
+     - 118 mA
+     - 6.6 mV (0.95%)
+     - 6.4 mV (0.91%)
+     - 1%
+     - e2
+   * - cce_top, with its four engines
+     - 340.2 mW
+     - 486 mA
+     - 24.6 mV (3.51%), at u_engine0
+     - 24.3 mV (3.47%), at u_engine2
+     - 2%
+     - t5
 
-Clocks, resets and modes
-------------------------
+The top's drop is over its limit (see Known limits).
 
-The constraints are flow/cce_top.sdc and flow/cce_engine.sdc, one file a level, which read SIGNOFF_MODE (func, bist, shift or capture). In func and bist core_clk is 1.111 ns and mgmt_clk 4 ns, and in the scan modes both are 5 ns. The two clocks are asynchronous. The register port's crossings are bounded by set_max_delay of 1 ns with set_false_path -hold, and are synchronized inside. core_rst_n and mgmt_rst_n are asynchronous inputs, each synchronized in its own domain by three stages. In test_mode the synchronizers are bypassed so that the tester drives reset from the pins.
+Clocks
+------
 
-Test access
+core_clk runs at 1.111 ns in the functional and BIST modes and at 5 ns in the scan modes. mgmt_clk runs at 4 ns, and at 5 ns in the scan modes. The two are asynchronous, and every path between them is bounded by a set_max_delay of 1 ns without clock latency and has no hold check. Each clock port feeds a tree inside the block, whose mean insertion delay to the registers is given below as the sessions that resolve the constraints measure it. Signoff's extraction adds the vias' resistance and reads up to 7 ps more at the fast corner. Every port budget counts from that mean arrival, so a chip register that launches or captures at a port must see its clock that much later than the block's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean insertion delay, slow
+     - mean insertion delay, fast
+     - run
+   * - core_clk, cce_top registers
+     - 446.5 ps
+     - 262.6 ps
+     - t5
+   * - mgmt_clk, cce_top registers
+     - 168.4 ps
+     - 88.9 ps
+     - t5
+   * - core_clk inside cce_engine, from its own pin
+     - 302.0 ps
+     - 168.4 ps
+     - e2
+
+The budgets themselves are the specification's: 500 ps for the south inputs and 560 ps for the north outputs on core_clk, 1.6 ns for the register port on mgmt_clk, and 1 ns for every port in the scan modes. handoff/cce_top_budgets.txt lists them by port group and mode from the resolved constraints, together with signoff's bounds on them.
+
+Inside the block, one set of engine port budgets holds in all four placements: 700 ps on every registered port and 500 ps on the two synchronous resets in the functional modes, and 1 ns in the scan modes, each counted from the engine's mean register arrival. The top's registers that face an engine see core_clk earlier than that reference, and the paths through the engine's pins keep their slack in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, over the four placements
+     - slow
+     - fast
+     - run
+   * - core_clk arrival at the engine's pin
+     - 168.7 to 173.5 ps
+     - 110.0 to 114.5 ps
+     - t5 with e2
+   * - the facing top registers against the engine's reference
+     - 12.1 to 16.9 ps earlier
+     - 2.1 to 7.1 ps earlier
+     - t5 with e2
+   * - worst setup slack into and out of an engine, func and bist
+     - 148.8 and 22.6 ps
+     - 
+     - t5 with e2
+   * - worst hold slack into and out of an engine, every mode
+     - 
+     - 55.3 and 15.1 ps
+     - t5 with e2
+
+These are timed through the engine's Liberty views in the top's final database with its extracted parasitics. handoff/cce_top_budgets.txt gives each placement and mode, and handoff/cce_engine_budgets.txt the engine's budgets by port group.
+
+Resets
+------
+
+core_rst_n and mgmt_rst_n are active low and may assert and release at any time. Each is synchronized in its own clock domain by three stages, and every register resets synchronously, because the kit's scan flip-flops have no asynchronous reset. A reset must therefore be held for at least two periods of its clock while the clock runs. The logic of a domain enters reset three edges after its reset input asserts and leaves it three edges after it releases. The interface document states what each reset does alone and what the ports show around it.
+
+Modes
+-----
+
+The mode is set by test_mode and scan_en, which go unregistered to the flip-flops and clock gates, and by the BIST start on the register port. The tester or the chip holds them for the whole of each mode, because the constraints time them as constants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - core_clk
+     - mgmt_clk
+     - test_mode
+     - scan_en
+     - held by the chip or tester
+   * - func
+     - 1.111 ns
+     - 4 ns
+     - 0
+     - 0
+     - both test pins low, resets as the system drives them
+   * - bist
+     - 1.111 ns
+     - 4 ns
+     - 0
+     - 0
+     - as func. The block holds its south ports off for the whole run
+   * - shift
+     - 5 ns
+     - 5 ns
+     - 1
+     - 1
+     - core_rst_n and mgmt_rst_n high, scan_in driven within 1 ns after each rising edge
+   * - capture
+     - 5 ns
+     - 5 ns
+     - 1
+     - 0
+     - core_rst_n and mgmt_rst_n high unless the pattern resets
+
+In test_mode the reset synchronizers are bypassed, so the reset pins reach the registers directly.
+
+Scan
+----
+
+The block has 59 chains (t5). Chains 0 to 47 each pass through one engine copy and hold no register of the top: scan_in and scan_out bits 12e to 12e + 11 are chains 0 to 11 of u_engine e. Chains 48 to 57 hold the top's core_clk registers and chain 58 its mgmt_clk registers. The engine chains hold 406 or 407 registers (e2), the top's core_clk chains 476 or 477 and the mgmt_clk chain 67 (t5), so a full load takes 477 shift edges. No chain mixes clocks. Each register passes its scan data on from its inverting output, so a chain inverts when it holds an odd number of registers and no inverter lies between.
+
+handoff/cce_top_scan_map.txt gives every chain with its ports, clock, length, inversion, first and last register and the engine copy it passes through, and states the shift protocol in its first lines. The flow's own scan maps (build/cce_top/scan_map.txt and build/cce_engine/scan_map.txt) list every register of every chain in shift order.
+
+Memory BIST
 -----------
 
-scan_en and test_mode go unregistered to the flip-flops and clock gates, so they must be held by the tester for the whole of each mode. The block has 59 chains: 12 in each engine (scan_in and scan_out bits 0 to 47, engine 0 first) and 11 at the top (bits 48 to 58), of which bit 58 is the mgmt_clk chain. No chain holds more than 500 flip-flops or mixes clocks. Memory BIST is started and read through the register port, as the interface document describes, and tests all 37 macros in 3,554 core cycles.
+All 37 macros are tested at once by five controllers, one in each engine and one for the offset table, which the register port starts and reads. handoff/cce_top_bist_map.txt gives each macro's instance, engine, role, controller and fail bit, and the start and read sequence. Every controller runs March C- on four data backgrounds and then a pass over each half of the bit mask, 27 elements in all. An engine's controller takes 3,484 core cycles and the offset table's 892, and a whole run takes 3,554 core cycles from the register write to the fall of STATUS bit 1, measured in the bench on the RTL and on the final netlists of e2 and t5. The ports hold off traffic for the whole run, as the interface document describes.
 
-State of the views
-------------------
+Hand-off files
+--------------
 
-Both levels have been taken to detailed placement with scan chains stitched. The partition's abstract LEF and its timing views were written from its power grid and its placed database, and serve the top's placement only: they carry no clock tree and no extracted parasitics. GDS, routed netlists, SPEF and sign-off timing views have not been produced yet.
+make handoff writes the views into build/handoff from the final databases in build/cce_engine and build/cce_top and from signoff's outputs in build/signoff. The parasitics come from signoff's whole run of each level, so make signoff runs first. make handoff-text writes only the text views, which need no signoff output. The variables ENGINE_RESULTS, TOP_RESULTS and SIGNOFF_RESULTS point both at another run. The text views are also kept in handoff/ at the root of the repository, make signoff builds them ahead of each level's run, and signoff's rebuilt check compares each committed file with the one just built. make handoff-refresh copies a new set into handoff/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - corner or mode
+     - made by
+   * - cce_top.gds
+     - layout of the block with the four engines merged
+     - 
+     - the flow's GDS stage (make top-gds, build/cce_top/final.gds)
+   * - cce_engine.gds
+     - layout of the engine alone
+     - 
+     - the flow's GDS stage (make engine-gds)
+   * - cce_top.lef
+     - abstract of the block, pins and obstructions
+     - 
+     - flow/views.tcl, from the final database
+   * - cce_engine.lef
+     - abstract of the engine
+     - 
+     - flow/cce_engine_pdn.tcl, from the power grid database, with the pins as placed
+   * - cce_top_slow.lib, _typical.lib, _fast.lib and the same for cce_engine
+     - timing views, each written in a session of its own corner from the final database with its extracted parasitics
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+     - flow/views.tcl
+   * - cce_top.v, cce_engine.v
+     - final netlists, with the fill and decap cells that the GDS holds
+     - 
+     - flow/final.tcl (build/LEVEL/final.v)
+   * - cce_top_slow.spef, _typical.spef, _fast.spef and the same for cce_engine
+     - parasitics of the final layout
+     - SS, TT, FF
+     - signoff's extraction, build/signoff/LEVEL/parasitics/SS.spef, TT.spef and FF.spef
+   * - cce_top_func.sdc, _bist.sdc, _shift.sdc, _capture.sdc and the same for cce_engine
+     - constraints of one mode, resolved
+     - func, bist, shift, capture
+     - scripts/handoff/sdc.tcl from flow/cce_top.sdc and flow/cce_engine.sdc
+   * - cce_top_pins.txt, cce_engine_pins.txt
+     - pin order: edge, layer and offset of every pin, by group
+     - 
+     - scripts/handoff/pin_order.tcl from the final database
+   * - cce_top_budgets.txt, cce_engine_budgets.txt
+     - port budgets by group and mode, signoff's bounds, insertion delays, and the engine ports measured in the four placements
+     - slow and fast
+     - scripts/handoff/budgets.py from the resolved constraints and scripts/handoff/port_timing.tcl
+   * - cce_top_scan_map.txt
+     - the 59 chains and the shift protocol
+     - shift
+     - scripts/handoff/scan_map.tcl from both final databases and the flow's scan maps
+   * - cce_top_bist_map.txt
+     - the 37 macros, their controllers and fail bits, and the BIST sequence
+     - bist
+     - scripts/handoff/bist_map.py from both final netlists and the BIST RTL
+
+The kit has one set of extraction rules, so signoff writes the same parasitics under the three corner names, and the three SPEF files of a level are equal. The timing views are made from the flow's own extraction with the same rules.
+
+The flow's constraints are one file a level, which read the environment variable SIGNOFF_MODE and take their budgets from the register nearest the mean clock arrival through a procedure of the sign-off tool. A chip's timing flow reads one plain SDC file a mode and has neither, so the constraints are handed over resolved: scripts/handoff/sdc.tcl reads each mode's constraints onto the final database with its parasitics, the slow and fast corners loaded together so that one reference register serves both, and writes them as the timer holds them. Their times are in ps and capacitances in fF. Read back in OpenSTA with the handed-off netlists, slow parasitics and views, the func constraints give a worst setup slack of 10.5 ps for the engine, signoff's figure for e2, and 20.0 ps for the top against signoff's 22.6 ps for t5. That difference has not been traced. The port delays name their reference register by its pin in the block's netlist, so the files time the block from its netlist and parasitics. With the block's Liberty view alone, the chip applies its own constraints at the block's pins against the budgets above.
+
+The pin-order check (make check-pin-order, one of the own checks of make signoff) compares the committed pin tables with both final databases and fails on any pin that moved, changed layer or direction, appeared or went. make check-pin-order-case moves in_valid of the engine by 0.864 um in a copy of the database (tests/cases/pin_order/move_pin.tcl) and passes only when the check fails on that copy.
+
+Known limits
+------------
+
+The block is not signed off. The views are those of the best routed databases, and these checks of signoff were open on them:
+
+- The top's static drop is 3.51% (VDD) and 3.47% (VSS) against its 2% share at the engines (t5). The engines' current enters the top's grid along the middle of their M6 supply pins, and the top's M7 straps pass that line too far off.
+- DRC: 45 V1 pairs closer than 30 nm corner to corner in the engine (e2), and 130 of them and 8 M6 spacing markers at four east pins in the top (t5). The router does not know either rule.
+- LVS of the top: one spine net runs in the margin that the engine's abstract left open along its edges, and is reported as a short into u_engine1 (t5).
+- Through the engine's timing views, hold at the engines' outputs reads about 14 ps better than flat timing of both netlists (t3). The top's hold repair keeps 15 ps there, and flat timing passes in every mode at SS and FF on the final netlists of e2 and t5.
+- The register files have a typical view only, so every timing figure through a macro is an estimate under a 10% derate.

@@ -20,7 +20,7 @@ Clocks and resets
      - core reset, active low, asynchronous assertion and release; synchronized inside
    * - mgmt_clk
      - in
-     - management clock for the register port, 4 ns, asynchronous to core_clk
+     - management clock for the register port, 4 ns in functional and BIST mode, 5 ns in the scan modes, asynchronous to core_clk
    * - mgmt_rst_n
      - in
      - management reset, active low, asynchronous; synchronized inside
@@ -255,19 +255,58 @@ The port runs a four-phase handshake on mgmt_clk. The master raises reg_req with
      - core
      - malformed chunks completed since the core reset, 16 bits
 
-Within an engine's nine fail bits, bits 3 to 0 are hash banks 0 to 3, bits 7 to 4 history banks 0 to 3, and bit 8 the output FIFO. A fail bit is 1 when that macro failed the last BIST run, and all are 0 after the core reset.
+Within an engine's nine fail bits, bits 3 to 0 are hash banks 0 to 3, bits 7 to 4 history banks 0 to 3, and bit 8 the output FIFO. A fail bit is 1 when that macro failed the last BIST run, and all are 0 after the core reset. Bits of a register above those listed read 0. Only the eight addresses in the table are decoded, so an address whose bits 1 and 0 are not 0 reads 0 and ignores writes, and so does a write to a read-only register. DONE_COUNT and ERROR_COUNT wrap to 0 after their largest value. On a write, reg_rdata carries no meaning.
 
 Registers in the management domain answer within four mgmt_clk cycles of reg_req. An access to a core register crosses to the core clock and back through two-flip-flop synchronizers, and takes at most 12 mgmt_clk cycles while the core is running. STATUS bits 1 to 4 are core state brought across by synchronizers, and may lag by up to three mgmt_clk cycles.
 
 Accesses during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An access to a core register while the core domain is in reset is held until the core leaves reset, and then completes: a read returns the value after the reset and a write takes effect after it. STATUS bit 0 shows the core reset, so software can poll it instead of waiting. A management reset aborts any access in progress, lowers reg_ack, and leaves the core untouched. A request that is still high when the management reset ends is taken as new.
+An access to a core register while the core domain is in reset is held until the core leaves reset, and then completes: a read returns the value after the reset and a write takes effect after it. STATUS bit 0 shows the core reset, so software can poll it instead of waiting. A management reset aborts any access in progress and lowers reg_ack. A core access that the core side has already carried out stays done, and one that still waits there for a core reset to end is dropped. The management reset leaves the rest of the core untouched. A request that is still high when the management reset ends is taken as new.
 
 BIST start
 ~~~~~~~~~~
 
-A write of 1 to CONTROL bit 0 asks for a BIST run. The block first lowers desc_ready and src_ready and lets its port registers drain for a few cycles. It then checks that the port registers are empty, no chunk is in flight and every engine is idle. If so, the run starts: STATUS bit 1 rises, bit 4 clears, and every one of the 37 macros is tested in parallel. Otherwise the start is refused: STATUS bit 4 rises and traffic goes on unchanged. A descriptor or beat taken in the cycle of the request is therefore always either part of the traffic that refuses the start, or not taken at all. At the end of a run bits 2 and 3 are set and the fail registers hold the result, and then STATUS bit 1 falls. A source beat that waits in its port register for its descriptor keeps the port registers from emptying, so a request in that state is refused. Each engine then clears its hash banks, and desc_ready and src_ready stay low until every clear has ended. A BIST request while a run is going is ignored. An engine that is clearing its hash banks, after a core reset or after BIST, is not idle, so a request in that time is refused. A core reset clears STATUS bits 1 to 4 and the fail registers. A run takes at most 20,000 core cycles from the request to STATUS bit 1 falling.
+A write of 1 to CONTROL bit 0 asks for a BIST run, and a write of 0 does nothing. The block first lowers desc_ready and src_ready and lets its port registers drain for a few cycles. It then checks that the port registers are empty, no chunk is in flight and every engine is idle. If so, the run starts: STATUS bit 1 rises, bits 2 to 4 clear, and all 37 macros are tested in parallel. At the end of the run bits 2 and 3 are set and the fail registers hold the result, and 12 core cycles later STATUS bit 1 falls, so a read that finds bit 1 low after a run also finds bit 2 set. Each engine then clears its hash banks, and desc_ready and src_ready stay low until every clear has ended. A run takes at most 20,000 core cycles from the request to STATUS bit 1 falling. BIST_FAIL0 and BIST_FAIL1 keep the previous run's result, or 0 after a core reset, until the end of a run.
+
+If the check fails, the start is refused: STATUS bit 4 rises, desc_ready and src_ready rise again and traffic goes on. A descriptor or beat taken in the cycles after the request is part of that traffic, so it always refuses the start. A source beat that waits in its port register for its descriptor keeps the port registers from emptying, so a request in that state is refused too. An engine that is clearing its hash banks, after a core reset or after BIST, is not idle, and a request in that time is refused.
+
+The start is decided 8 core cycles after the core side carries out the write. STATUS read four mgmt_clk cycles or more after reg_ack of the write rises therefore shows bit 1 for a run that started or bit 4 for a refusal. Bit 4 stays set from a refusal until the next run starts, so it tells nothing about a new request before that wait. A BIST request made while an earlier one is being drained, checked, run or followed by its hash clear is ignored and leaves STATUS unchanged. A core reset clears STATUS bits 1 to 4 and the fail registers.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two register accesses
+     - never overlap, because the handshake takes one access at a time
+   * - a CONTROL write while an earlier BIST request is drained, checked, run or followed by its hash clear
+     - ignored, and STATUS is unchanged. A refused request is not retried
+   * - a CONTROL write while the core is in reset
+     - held until the reset ends and then carried out. The engines are clearing their hash banks after the reset, so the start is refused and STATUS bit 4 rises
+   * - a descriptor or source beat offered in the cycles around a BIST request
+     - desc_ready and src_ready fall two core cycles after the core side carries out the write. A descriptor or beat taken before then stays in the block, so the start is refused. Neither is taken from then until the run and its hash clear have ended or the start has been refused, and the offer may stay up
+   * - a BIST request while dst_ready or size_ready holds chunks in the block
+     - refused, because chunks are in flight
+   * - a read of DONE_COUNT, IN_FLIGHT or ERROR_COUNT during traffic
+     - returns the value of the core cycle in which the core side serves it. Each is one register, so a value is never torn
+   * - a read of BIST_FAIL0 or BIST_FAIL1 during a run
+     - returns the previous run's result
+   * - size_ready low while destination beats go on
+     - the beats of the next chunk may be offered, but not the first beat of the chunk after it, so the destination runs at most one chunk ahead of the size records. done_count steps only as records are taken
+   * - dst_ready low on a chunk's last beat
+     - that chunk's size record waits for the beat to be taken
+   * - back-pressure at both ends at once
+     - the order in which dst_ready, size_ready, desc_valid and src_valid fall and rise is free. A stall at the north end fills the engines and then lowers src_ready, and desc_ready falls at 32 chunks in flight. The bytes, strobes, addresses, size records and done_count steps are the same for any pattern of stalls, and none is lost
+   * - a core reset during traffic
+     - every chunk in flight is dropped. A chunk cut off may have written part of its bytes without its size record. The valid and ready registers of the four core-clock ports are low from one cycle before the logic enters reset until it has left it, so no transfer completes in that time. done_count, ERROR_COUNT and IN_FLIGHT return to 0, and the next compress chunk starts a new packed run
+   * - a core reset during a BIST run
+     - the run ends, the macros return to their functional inputs, STATUS bits 1 to 4 and the fail registers clear, and the engines clear their hash banks as after any core reset
+   * - a management reset during a BIST run or during traffic
+     - the run completes and its result is readable afterwards, and traffic goes on
 
 Test pins
 ---------

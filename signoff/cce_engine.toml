@@ -79,3 +79,44 @@ reason = "the flow swaps in scan flip-flops, opens the inferred clock gates on s
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's resets come already synchronized from the top, whose synchronizers take the test-mode bypass, so nothing in the partition reads test_mode; the pin stays in the partition's interface beside scan_en"
+
+# hand-off views, committed in handoff/ and built by make handoff-text
+[[rebuilt]]
+committed = "handoff/cce_engine.lef"
+built = "build/handoff/cce_engine.lef"
+
+[[rebuilt]]
+committed = "handoff/cce_engine_slow.lib"
+built = "build/handoff/cce_engine_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/cce_engine_typical.lib"
+built = "build/handoff/cce_engine_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/cce_engine_fast.lib"
+built = "build/handoff/cce_engine_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/cce_engine_func.sdc"
+built = "build/handoff/cce_engine_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/cce_engine_bist.sdc"
+built = "build/handoff/cce_engine_bist.sdc"
+
+[[rebuilt]]
+committed = "handoff/cce_engine_shift.sdc"
+built = "build/handoff/cce_engine_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/cce_engine_capture.sdc"
+built = "build/handoff/cce_engine_capture.sdc"
+
+[[rebuilt]]
+committed = "handoff/cce_engine_pins.txt"
+built = "build/handoff/cce_engine_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/cce_engine_budgets.txt"
+built = "build/handoff/cce_engine_budgets.txt"
