@@ -44,13 +44,15 @@ switch $mode {
 set resets [get_ports {ctl_reset ctl_reset_early}]
 set inputs [get_ports {ctl_start_valid ctl_start_mode ctl_start_length* in_valid in_data* out_ready bist_mode bist_start scan_en test_mode scan_in*}]
 set outputs [get_ports {ctl_start_ready ctl_idle in_ready out_valid out_data* out_count* out_last out_error bist_done bist_fail* scan_out*}]
-# timing views of the partition are written without drivers, which would count into every arc.
+# timing views of the partition are written without drivers or loads. write_timing_model counts a driver into
+# every arc, and it keeps the load in the clock-to-output arrival while it takes the load off the table, so the
+# top's own wire would be counted twice.
 if {![info exists ::env(TIMING_VIEW)]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $resets
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+    set_load 10 $outputs
 }
-set_load 10 $outputs
 
 # variation
 set_timing_derate -early 0.95 -cell_delay
@@ -66,7 +68,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # wire, so the outside gets most of the period. The synchronous resets fan out to every register in here and
 # get more of it inside.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
+# a timing view's session measures its check arcs against port delays from the clock's edge, which no derate moves
+if {[info exists ::env(TIMING_VIEW)]} {
+    set core {-clock core_clk}
+} else {
+    set core [at_mean_arrival core_clk]
+}
 if {$scan_mode} {
     set reset_in 1000
     set port_in 1000

@@ -5,12 +5,7 @@
 # stay, so no wire moves, and the swaps join the list that the final stage applies. In the session that swaps a
 # flip-flop's master, OpenSTA then reads setup wrongly (-1,330 ps at the end of engine run e2, where a new session
 # on the same database and parasitics read +10.5 ps), so setup is judged again after the final stage.
-# Paths through a hardened block's outputs keep 15 ps: timed flat, the top's paths from the engines' out_data
-# registers read about 14 ps less hold slack at FF than through the engine's views (top run t3: +11.5 ps through
-# the view and -2.1 ps flat into g_pair[0].egress_data[67], where the view's clock-to-output is 204 ps and the
-# flat path 190 ps).
 set hold_margin 3.0
-set block_margin 15.0
 set setup_floor 40.0
 set swapped_for_hold 0
 set slower {SL L L R}
@@ -27,12 +22,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the paths through block outputs are listed by one report on the database as routed, and the cell that drives
 # each endpoint goes to RVT, all together. Reading the points of such paths in Tcl stopped OpenSTA (top run t5),
 # so their endpoints are read from the report's text. At the top these paths run from an engine output through
-# one gate into a register.
+# one gate into a register. The engine's views agree with flat timing at its ports within 3 ps (make
+# flat-timing), so these paths keep the same margin as every other.
 set block_swaps {}
 if {[llength $block_outputs]} {
     sta::redirect_string_begin
     report_checks -through $block_outputs -path_delay min -scenes fast -group_path_count 10000 -endpoint_path_count 1 \
-        -slack_max $block_margin -format end
+        -slack_max $hold_margin -format end
     set report [sta::redirect_string_end]
     foreach line [split $report "\n"] {
         if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> endpoint slack]} {

@@ -16,14 +16,23 @@ SPEF_NAME_fast := FF
 $(foreach corner,$(FLAT_CORNERS),$(eval TOP_SPEF_$(corner) ?= $(BUILD)/signoff/cce_top/parasitics/$(SPEF_NAME_$(corner)).spef))
 $(foreach corner,$(FLAT_CORNERS),$(eval ENGINE_SPEF_$(corner) ?= $(BUILD)/signoff/cce_engine/parasitics/$(SPEF_NAME_$(corner)).spef))
 
-.PHONY: flat-timing flat-timing-development flat-netlists $(addprefix flat-run-,$(FLAT_RUNS))
+# the engine's timing views against flat timing
+# every engine port of the four placements is timed again at the top through the views in ENGINE_VIEWS, func at
+# SS and FF, and its slack is compared with the flat session's. The views that engine run e2 first wrote fail
+# here by up to 68 ps (make flat-timing ENGINE_VIEWS=<folder of those views>, runs/engine_views.rst). The
+# development runs have ideal clocks and skip the comparison.
+ENGINE_VIEWS ?= $(BUILD)/cce_engine
+VIEW_RUNS := $(if $(FLAT_DEVELOPMENT),,$(addprefix views-,$(FLAT_CORNERS)))
 
-flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
-	@status=0; for run in $(FLAT_RUNS); do \
-		line=$$(grep "^flat " $(FLAT)/$$run.log | tail -1); \
-		echo "$${line:-flat $$run: FAIL, the run printed no result ($(FLAT)/$$run.log)}"; \
+.PHONY: flat-timing flat-timing-development flat-netlists $(addprefix flat-run-,$(FLAT_RUNS) $(VIEW_RUNS))
+
+flat-timing: $(addprefix flat-run-,$(FLAT_RUNS) $(VIEW_RUNS))
+	@status=0; for run in $(FLAT_RUNS) $(VIEW_RUNS); do \
+		line=$$(grep "^flat \|^views " $(FLAT)/$$run.log | tail -1); \
+		echo "$${line:-$$run: FAIL, the run printed no result ($(FLAT)/$$run.log)}"; \
 		[[ "$$line" == *": $(FLAT_VERDICT)"* ]] || status=1; \
 		grep "^FAIL" $(FLAT)/$$run.log | sed 's/^/    /'; done; \
+	for run in $(VIEW_RUNS); do sed -n '/^engine ports/,/^  outputs/p' $(FLAT)/$$run.log; done; \
 	for corner in $(FLAT_CORNERS); do sed -n '/^clock insertion delay/,/carry no verdict/p' $(FLAT)/func-$$corner.log; done; \
 	sed -n '/^partition budgets/,/do not cover/p' $(FLAT)/func-slow.log; \
 	exit $$status
@@ -31,10 +40,17 @@ flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
 # a failing session must not stop the others
 $(addprefix flat-run-,$(FLAT_RUNS)): flat-run-%: $(SEQ_LIBS)
 	mkdir -p $(FLAT)
+	rm -f $(FLAT)/ports-$*.txt
 	-SIGNOFF_MODE=$(firstword $(subst -, ,$*)) FLAT_CORNER=$(lastword $(subst -, ,$*)) FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) \
 		LIBERTY=$(LIBERTY) TOP_NETLIST=$(TOP_NETLIST) ENGINE_NETLIST=$(ENGINE_NETLIST) TOP_SDC=$(TOP_SDC) \
 		TOP_SPEF="$(TOP_SPEF_$(lastword $(subst -, ,$*)))" ENGINE_SPEF="$(ENGINE_SPEF_$(lastword $(subst -, ,$*)))" \
-		$(STA) scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1
+		PORT_SLACK=$(FLAT)/ports-$*.txt $(STA) scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1
+
+$(addprefix flat-run-,$(VIEW_RUNS)): flat-run-views-%: flat-run-func-%
+	rm -f $(FLAT)/ports-views-$*.txt
+	-SIGNOFF_MODE=func FLAT_CORNER=$* LIBERTY=$(LIBERTY) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+		TOP_SPEF="$(TOP_SPEF_$*)" ENGINE_VIEWS=$(ENGINE_VIEWS) FLAT_PORT_SLACK=$(FLAT)/ports-func-$*.txt \
+		VIEW_PORT_SLACK=$(FLAT)/ports-views-$*.txt $(STA) scripts/view_timing.tcl > $(FLAT)/views-$*.log 2>&1
 
 # development runs on the placed databases, or others named below, with their placement estimate as
 # parasitics and ideal clocks. The runs print no PASS, and the summary accepts their own label in its place.

@@ -189,6 +189,13 @@ if {$violations > 0 || $worst < 0} {
     fail [format "%s: worst slack %.1f ps, %d endpoints failing" $check $worst $violations]
 }
 
+# slack through the engine ports, for the comparison with the engine's timing views
+if {[info exists ::env(PORT_SLACK)] && $::env(PORT_SLACK) ne ""} {
+    source scripts/port_slack.tcl
+    write_port_slack $::env(PORT_SLACK) $instances $side
+    puts "port slack: written to $::env(PORT_SLACK)"
+}
+
 # register file pins
 # each group is a pin set of one macro: the read request, the write request and the read data. Every pin of a
 # group must lie on a timed path, so an exception that covers some of them shows here.
