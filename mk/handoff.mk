@@ -38,10 +38,12 @@ handoff-refresh: handoff-text
 	cp $(HANDOFF_ENGINE_TEXT) $(HANDOFF_TOP_TEXT) $(HANDOFF_COMMITTED)/
 
 # layout, netlist and parasitics
-# the kit has one set of extraction rules, so signoff writes the same parasitics under each corner's name.
-# They come from signoff's whole run, which make does not start from here.
-$(SIGNOFF_RESULTS)/%.spef:
-	@echo "$@ is missing: signoff writes it in a whole run of its level (make signoff)"; false
+# the kit has one set of extraction rules, so signoff writes the same parasitics under each corner's name. They
+# come from signoff's whole run of the level, which runs here only when they are missing.
+$(SIGNOFF_RESULTS)/cce_engine/parasitics/%.spef:
+	$(MAKE) signoff-engine
+$(SIGNOFF_RESULTS)/cce_top/parasitics/%.spef:
+	$(MAKE) signoff-top
 
 handoff-engine: $(HANDOFF_ENGINE_TEXT) $(ENGINE_RESULTS)/final.gds \
 		$(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RESULTS)/cce_engine/parasitics/$(HANDOFF_SPEF_$(corner)).spef)
