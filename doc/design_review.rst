@@ -145,8 +145,8 @@ The plan was reviewed against the requirements before design work began, and aga
    * - R3-5
      - A candidate that needs only a word that an earlier candidate already reads is dropped.
      - low
-     - Not fixed. Sharing a read of one row would put a row comparator on the arbitration path, and neither its timing nor its gain has been measured.
-     - not applicable
+     - Not fixed. On the workload's 128 compress chunks the reference model drops 8,361 of the 214,893 candidates found (3.9%), and 21,491 extension reads, whose words an earlier request of the same slot already reads. Served from that read, they would make the output 3.0% smaller (604.4 bytes a chunk against 623.3, ratio 6.78 against 6.57), and the 2 KiB chunks of compress_2k 0.05% smaller. The largest workload chunk is 771 bytes, under the output FIFO's 1 KiB, so the workload's rate does not depend on the ratio. A shared read would put a row comparator on the arbitration path, and it is left for after the release.
+     - reference model on the workload and compress_2k cases, with the rule and with such requests served from the earlier read
    * - R3-6
      - Input after a well-formed chunk's last token was said to be ignored, which could leave it in the ring and stop the distributor.
      - low

@@ -117,6 +117,92 @@ module netsim_tb;
     $finish;
   endtask
 
+  // macro faults and read data
+  // the sites of the 37 macros come from the netlists, written by macro_sites.py into macro_sites.svh
+  bit cell_fault = 1'b0;
+  int fault_macro = -1;
+  int fault_word = 0;
+  int fault_bit = 0;
+  bit fault_value = 1'b0;
+
+  function automatic logic [63:0] read_pattern(input int seed, input int macro);
+    logic [63:0] value;
+    value = 64'h9e3779b97f4a7c15 * (64'(seed) * 64 + 64'(macro) + 1);
+    value ^= value >> 29;
+    value ^= value << 17;
+    return value ^ (value >> 31);
+  endfunction
+
+`ifdef NETSIM_MACROS
+  `include "macro_sites.svh"
+`else
+  function automatic logic [1:0][31:0] macro_shape(input int macro);
+    return '0;
+  endfunction
+
+  function automatic string address_site(input int key);
+    return "built without the macro sites";
+  endfunction
+
+  task automatic force_address(input int key);
+  endtask
+
+  task automatic set_read_data(input int seed);
+    fail("built without the macro sites, so the macro read data cannot be set");
+  endtask
+`endif
+
+  // +fault=cell or +fault=address with +fault_macro, +fault_bit and +fault_value, and +fault_word for a cell or
+  // +fault_port=read, write or both for an address line
+  task automatic set_fault();
+    string kind;
+    string port;
+    logic [1:0][31:0] shape;
+    int key;
+    if (!$value$plusargs("fault=%s", kind))
+      return;
+    if (!$value$plusargs("fault_macro=%d", fault_macro) || !$value$plusargs("fault_bit=%d", fault_bit)
+        || !$value$plusargs("fault_value=%d", fault_value)) begin
+      fail("a fault needs +fault_macro, +fault_bit and +fault_value");
+      finish();
+    end
+    shape = macro_shape(fault_macro);
+    if (shape[0] == 0) begin
+      fail($sformatf("no macro %0d in this build", fault_macro));
+      finish();
+    end
+    if (kind == "cell") begin
+      void'($value$plusargs("fault_word=%d", fault_word));
+      if (fault_word < 0 || fault_word >= shape[1] || fault_bit < 0 || fault_bit >= shape[0]) begin
+        fail($sformatf("no word %0d bit %0d in a %0dx%0d macro", fault_word, fault_bit, shape[1], shape[0]));
+        finish();
+      end
+      cell_fault = 1'b1;
+      $display("fault: macro %0d (%s) word %0d bit %0d stuck at %0d", fault_macro, macro_name(fault_macro),
+               fault_word, fault_bit, fault_value);
+    end else if (kind == "address") begin
+      if (!$value$plusargs("fault_port=%s", port) || (port != "read" && port != "write" && port != "both")) begin
+        fail("an address fault needs +fault_port=read, write or both");
+        finish();
+      end
+      for (int write = 0; write < 2; write++) begin
+        if ((write && port == "read") || (!write && port == "write"))
+          continue;
+        key = 64 * fault_macro + 32 * write + fault_bit;
+        if (address_site(key) != "") begin
+          fail($sformatf("address line not alone on its net: %s", address_site(key)));
+          finish();
+        end
+        force_address(key);
+      end
+      $display("fault: macro %0d (%s) %s address bit %0d stuck at %0d", fault_macro, macro_name(fault_macro),
+               port, fault_bit, fault_value);
+    end else begin
+      fail($sformatf("unknown fault %s", kind));
+      finish();
+    end
+  endtask
+
   // reset sequence
   task automatic power_on();
     core_rst_n = 1'b0;
@@ -298,6 +384,9 @@ module netsim_tb;
     longint request;
     longint cycles;
     int polls;
+    logic [MACROS-1:0] expected;
+    set_fault();
+    expected = fault_macro < 0 ? '0 : MACROS'(1) << fault_macro;
     power_on();
     repeat (400) @(negedge core_clk);
     request = cycle;
@@ -323,16 +412,83 @@ module netsim_tb;
     failed = {fail1[18:0], fail0[17:0]};
     $display("BIST ended within %0d core cycles of the request, STATUS %h, BIST_FAIL1 %h, BIST_FAIL0 %h", cycles, status, fail1, fail0);
     $display("FIGURE bist_cycles %0d", cycles);
-    if (status[3:2] !== 2'b11)
-      fail($sformatf("STATUS %h: BIST not done and passed", status));
+    if (status[3:2] !== {expected == '0, 1'b1})
+      fail($sformatf("STATUS %h: BIST not done, or its pass bit does not match the fail bits expected", status));
     for (int macro = 0; macro < MACROS; macro++)
-      if (failed[macro] !== 1'b0)
-        fail($sformatf("macro %0d (%s) failed", macro, macro_name(macro)));
+      if (failed[macro] !== expected[macro])
+        fail($sformatf("macro %0d (%s) %s", macro, macro_name(macro), expected[macro] ? "passed" : "failed"));
     if (fail0[31:18] !== '0 || fail1[31:19] !== '0)
       fail("unused fail register bits set");
     if (cycles > BIST_LIMIT)
       fail($sformatf("BIST took %0d core cycles, limit %0d", cycles, BIST_LIMIT));
     $display("%0d of %0d macros passed", MACROS - $countones(failed), MACROS);
+    if (expected != '0)
+      $display("fail bits %h, expected %h", failed, expected);
+  endtask
+
+  // scan capture
+  // +load=FILE gives the scan inputs of each shift cycle. After the load, one capture edge with scan_en low
+  // and every macro's read data set from +read_seed; the scan outputs of the unload go to +unload=FILE.
+  task automatic test_capture();
+    reg [8*512-1:0] load_path;
+    reg [8*512-1:0] unload_path;
+    int file;
+    int steps;
+    int seed;
+    logic [SCAN_CHAINS-1:0] value;
+    if (!$value$plusargs("load=%s", load_path) || !$value$plusargs("unload=%s", unload_path)) begin
+      fail("no +load=FILE or +unload=FILE");
+      finish();
+    end
+    if (!$value$plusargs("read_seed=%d", seed))
+      seed = 1;
+    file = $fopen(load_path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %0s", load_path));
+      finish();
+    end
+    steps = 0;
+    while (steps < MAX_SHIFT && $fscanf(file, "%h\n", value) == 1) begin
+      shifted_in[steps] = value;
+      steps++;
+    end
+    $fclose(file);
+    if (steps == 0 || steps == MAX_SHIFT) begin
+      fail($sformatf("%0s: %0d shift cycles", load_path, steps));
+      finish();
+    end
+
+    core_rst_n = 1'b1;
+    mgmt_rst_n = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    @(negedge core_clk);
+    for (int step = 0; step < steps; step++) begin
+      scan_in = shifted_in[step];
+      @(negedge core_clk);
+    end
+
+    // the macros hold whatever the shift wrote into them, which differs between netlists whose chains run in
+    // another order, so their read data are set before the capture edge
+    scan_en = 1'b0;
+    scan_in = '0;
+    set_read_data(seed);
+    @(negedge core_clk);
+    scan_en = 1'b1;
+
+    for (int step = 0; step < steps; step++) begin
+      shifted_out[step] = scan_out;
+      @(negedge core_clk);
+    end
+    file = $fopen(unload_path, "w");
+    if (file == 0) begin
+      fail($sformatf("cannot write %0s", unload_path));
+      finish();
+    end
+    for (int step = 0; step < steps; step++)
+      $fdisplay(file, "%h", shifted_out[step]);
+    $fclose(file);
+    $display("%0d shift cycles in, one capture, %0d out", steps, steps);
   endtask
 
   function automatic string macro_name(input int macro);
@@ -357,12 +513,18 @@ module netsim_tb;
       test_name = "reset";
       #1;
       test_reset();
+    end else if ($test$plusargs("capture")) begin
+      test_name = "capture";
+      core_half = 2.5;
+      one_clock = 1'b1;
+      #1;
+      test_capture();
     end else if ($test$plusargs("bist")) begin
       test_name = "bist";
       #1;
       test_bist();
     end else
-      fail("no run named: +scan, +reset or +bist");
+      fail("no run named: +scan, +reset, +capture or +bist");
     finish();
   end
 
