@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and again later from the plan alone. Each row is a case that was worked through the plan and failed, with the fix that the specification now carries and the test or run that shows it. Rows DR-1 to DR-17 come from the first review, rows R2-1 to R2-5 from the second, and rows R3-1 to R3-7 from a review of the specification's departures from the plan (match extension, own reads, whole-group tokens, WAYS and the decoder's copy reads). No requirement was eased by any fix.
+The plan was reviewed against the requirements before design work began, and again later from the plan alone. Each row is a case that was worked through the plan and failed, with the fix that the specification now carries and the test or run that shows it. Rows DR-1 to DR-17 come from the first review, rows R2-1 to R2-5 from the second, rows R3-1 to R3-7 from a review of the specification's departures from the plan (match extension, own reads, whole-group tokens, WAYS and the decoder's copy reads), and rows R4-1 to R4-8 from the misses of the first whole sign-off runs (engine run e2, top run t5). No requirement was eased by any fix.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,43 @@ The plan was reviewed against the requirements before design work began, and aga
      - low
      - The Rates section gives them, from the bench's rate runs and the model.
      - bench run rates
+   * - R4-1
+     - signoff's drop map feeds each engine's current in at the middle of its M6 supply pins, and the top's M7 straps passed that line 1.1 um or more away, with M8 straps every 12.5 um: 3.51% on VDD and 3.47% on VSS against 2%.
+     - high
+     - A VDD M7 strap on each engine column's middle line at a pitch that divides the columns' distance (5.938 um), and M8 pairs every 5.4 um with the VDD strap over both engine rows' VDD pins, placed by query from the engines (specification, Power grid).
+     - signoff's ir check on the top, drop maps before and after in runs/top_closure
+   * - R4-2
+     - A spine net ran on M2 and M3 in the 1.06 um margin that the engine's abstract left unobstructed, which LVS reported as a short into u_engine1.
+     - high
+     - The abstract obstructs M1 to M6 up to the outline (flow/abstract.tcl).
+     - scripts/check_abstract.py on the written LEF, seen to fail on e2's abstract; signoff's lvs check on the top
+   * - R4-3
+     - The router's technology gives V1 18 nm of spacing, and the deck wants 30 nm corner to corner between cuts without an M2 end-cap (V1.S.3): 45 markers in the engine and 130 at the top, some of them cells' own V1 against supply via arrays.
+     - medium
+     - A 30 nm V1 spacing for the router (flow/via_rules.tcl), supply via1 arrays trimmed beside cells' V1 (flow/via_supply.tcl), and a repair step for what remains (flow/via_repair.tcl).
+     - signoff's drc check at both levels
+   * - R4-4
+     - A via pad on the M7 track just short of a 32 nm M6 pin bar ended 34 nm from it, under M6.S.2's 40 nm: 8 markers at four east pins of the top.
+     - medium
+     - Every M6 pin reaches inward to where no via on a track of M5 or M7 ends within 40 nm of it, found by query (flow/pin_geometry.tcl).
+     - signoff's drc check at both levels
+   * - R4-5
+     - The engine's fast view gave 204 ps of clock-to-output where the flat path took 190 ps, so the top read hold at the engine outputs 14 ps too well.
+     - high
+     - The view's SDC has no load or driver, and the views' check and clock-to-output arcs are rewritten from measured arrivals (flow/views.tcl); the top's hold repair keeps the same margin at block outputs as elsewhere.
+     - the view-against-flat comparison in make flat-timing, seen to fail on e2's views (runs/engine_views.rst)
+   * - R4-6
+     - Synthesis merged the wrappers' BIST multiplexers into the BIST pattern logic: every macro input of e2's engine came from an AOI21 gate or an inverter.
+     - medium
+     - The multiplexer is built from an AO22 cell per bit with a select inverter (rtl/cce_bist_mux.sv), and the outline stays at its RTL-freeze size.
+     - make check-bist-mux on the final netlists, seen to fail on e2's netlist and on tests/cases/bist_mux
+   * - R4-7
+     - The engine synthesizes to 31,452 cells at WAYS 2 against the estimate of about 24,000.
+     - low
+     - The specification's Size section gives the corrected plan with cells by unit; nothing is padded or cut.
+     - hierarchical synthesis by unit, synthesis report of the engine
+   * - R4-8
+     - The top's databases of runs t3 and t5 were not the ones that make rebuilds, and make had not been run end to end.
+     - medium
+     - The engine is rebuilt by make at a pinned eight threads from a clean build of its stages; see the run record for what the top's run took from the scripts.
+     - runs/closure.rst

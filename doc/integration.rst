@@ -41,7 +41,7 @@ The engine partition is 80.946 x 162.000 um (e2) and has its 325 signal pins on 
 Supply
 ------
 
-The block has one supply, VDD and VSS. Its M8 and M9 carry only the supply mesh, a VDD and VSS pair of 1.9 um straps every 12.5 um on each layer, and the abstract gives the M9 straps as the VDD and VSS pins. The chip's bumps feed the straps from above. They stand on a 25 um checkerboard of 16 um pads, 7 columns by 13 rows, centred on the block (the first centre at 18.663, 18.750 um), with VDD where the sum of row and column is even: 46 VDD and 45 VSS pads. scripts/bump_sources.py prints the points at which each pad meets its straps, which signoff's IR analysis takes as its sources.
+The block has one supply, VDD and VSS. Its M8 and M9 carry only the supply mesh: M8 pairs of 1.9 um straps every 5.4 um and M9 pairs of 1.9 um straps every 12.5 um, and the abstract gives the M9 straps as the VDD and VSS pins. The chip's bumps feed the straps from above. They stand on a 25 um checkerboard of 16 um pads, 7 columns by 13 rows, centred on the block (the first centre at 18.663, 18.750 um), with VDD where the sum of row and column is even: 46 VDD and 45 VSS pads. scripts/bump_sources.py prints the points at which each pad meets its straps, which signoff's IR analysis takes as its sources.
 
 The drops of the two levels add, so the 3% limit of the specification is shared as 1% inside the engine and 2% in the top. The figures are signoff's static analysis at 0.70 V with the power of the bench's workload.
 
