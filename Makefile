@@ -79,7 +79,7 @@ engine-cts: $(BUILD)/cce_engine/cts.odb
 engine-grt: $(BUILD)/cce_engine/global_route.odb
 engine-route: $(BUILD)/cce_engine/route.odb
 
-$(BUILD)/cce_engine/cts.odb: $(BUILD)/cce_engine/place.odb $(SEQ_LIBS) $(FLOW_DIR)/cce_engine_cts.tcl
+$(BUILD)/cce_engine/cts.odb: $(BUILD)/cce_engine/place.odb $(SEQ_LIBS) $(FLOW_DIR)/cce_engine_cts.tcl $(FLOW_DIR)/leaf_moves.tcl
 	$(call STAGE,cce_engine,cce_engine_cts)
 
 $(BUILD)/cce_engine/global_route.odb: $(BUILD)/cce_engine/cts.odb $(FLOW_DIR)/cce_engine_grt.tcl

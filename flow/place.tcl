@@ -10,6 +10,15 @@ source flow/scan_stitch.tcl
 global_connect
 write_db $build/global_place.odb
 
+# constants
+# the constant inputs of the cell-built BIST multiplexers hang hundreds of pins on one tie cell, which
+# repair_design leaves alone, so each pin gets a tie cell of its own beside it
+foreach vt {L R SL} {
+    foreach port {TIEHIx1_ASAP7_75t_$vt/H TIELOx1_ASAP7_75t_$vt/L} {
+        repair_tie_fanout -separation 0.5 [subst $port]
+    }
+}
+
 # electrical repair and legalization
 estimate_parasitics -placement
 repair_design

@@ -6,7 +6,7 @@ top-cts: $(BUILD)/cce_top/cts.odb
 top-grt: $(BUILD)/cce_top/global_route.odb
 top-route: $(BUILD)/cce_top/route.odb
 
-$(BUILD)/cce_top/cts.odb: $(BUILD)/cce_top/place.odb $(SEQ_LIBS) $(BUILD)/cce_engine/cce_engine_slow.lib $(FLOW_DIR)/cce_top_cts.tcl
+$(BUILD)/cce_top/cts.odb: $(BUILD)/cce_top/place.odb $(SEQ_LIBS) $(BUILD)/cce_engine/cce_engine_slow.lib $(FLOW_DIR)/cce_top_cts.tcl $(FLOW_DIR)/leaf_moves.tcl
 	$(call STAGE,cce_top,cce_top_cts)
 
 $(BUILD)/cce_top/global_route.odb: $(BUILD)/cce_top/cts.odb $(FLOW_DIR)/cce_top_grt.tcl
