@@ -161,7 +161,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - signoff's drop map feeds each engine's current in at the middle of its M6 supply pins, and the top's M7 straps passed that line 1.1 um or more away, with M8 straps every 12.5 um: 3.51% on VDD and 3.47% on VSS against 2%.
      - high
      - A VDD M7 strap on each engine column's middle line at a pitch that divides the columns' distance (5.938 um), and M8 pairs every 5.4 um with the VDD strap over both engine rows' VDD pins, placed by query from the engines (specification, Power grid).
-     - signoff's ir check on the top, drop maps before and after in runs/top_closure
+     - signoff's ir check on the top, drop maps before and after in runs/closure
    * - R4-2
      - A spine net ran on M2 and M3 in the 1.06 um margin that the engine's abstract left unobstructed, which LVS reported as a short into u_engine1.
      - high

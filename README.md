@@ -2,9 +2,9 @@
 
 magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MHz. It moves 4 KiB chunks from a 128-bit source stream to a 128-bit destination stream and compresses each chunk on copy or decompresses it on fill, at up to 16 bytes a cycle. It is built from one hardened engine partition (cce_engine, nine 128x64 register files), placed four times in two mirrored pairs beside a vertical spine, and a top (cce_top) that holds the distributor, the collector, the offset table, the register port on its own clock and the BIST sequencer. The specification is in doc/ (doc/specification.rst, doc/interface.rst, doc/design_review.rst, doc/integration.rst).
 
-![Final top: four engine partitions beside the spine](runs/top_grid_tree/final.png)
+![Final top: four engine partitions beside the spine](runs/closure/final_t6.png)
 
-**The design is not signed off.** Both levels are routed, filled and streamed to GDS, and each has had a whole `signoff run` in every mode and corner (engine run e2, top run t5). The engine ends SIGNOFF OPEN: timing, routing, LVS, IR drop and the rest pass, and one via spacing rule (V1.S.3) is open. The top ends SIGNOFF OPEN too: 25 checks pass, timing, routing, electrical, clocks and mutants among them, and the IR drop at the engines (3.5% against 2%), one LVS short into an engine's margin and two DRC rules are open. Flat timing across both levels passes in every mode at SS and FF. Every miss is listed with its figure and cause in signoff/pending and in the run records.
+**The design is not signed off.** Both levels are routed, filled and streamed to GDS, and each has had a whole `signoff run` in every mode and corner. The latest engine, run e3, was built by make; its whole run ends SIGNOFF FAIL with 26 checks passing: timing, DRC (V1.S.3 now clean), LVS, IR drop, routing and the mutants pass, and one tie net's slew and the clock slew behind one leaf buffer fail, with their fixes in the scripts but not yet run. The top's run t6, with a new power grid, a closed abstract and the new pin shapes, is recorded in runs/closure.rst. Every miss is listed with its figure and cause in signoff/pending and in the run records.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
