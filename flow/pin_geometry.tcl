@@ -49,6 +49,9 @@ proc pin_inner_end {layer_name edge_x min_length end_spacing} {
         lappend reaches [list $origin $step $reach]
     }
     set spacing [expr {round($end_spacing * $dbu)}]
+    # the pin is placed by its centre, so its length must be even in database units, or its outer end lands
+    # one unit beyond the die
+    set edge [expr {round($edge_x * $dbu)}]
     set end [expr {round(($edge_x - $min_length) * $dbu)}]
     for {set tries 0} {$tries < 1000} {incr tries} {
         set clear 1
@@ -60,7 +63,7 @@ proc pin_inner_end {layer_name edge_x min_length end_spacing} {
                 set clear 0
             }
         }
-        if {$clear} {
+        if {$clear && ($edge - $end) % 2 == 0} {
             return [expr {$end / double($dbu)}]
         }
         incr end -1

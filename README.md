@@ -20,14 +20,14 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% and 99.6% | met | top whole run t5, engine whole run e2; also in CI | b68ca17 |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | top whole run t5 | 86bad4f |
 | mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | engine whole run e2 | 86bad4f |
-| engine cells at synthesis | about 24,000 (WAYS 2 to 4) | 30,258 at WAYS 2 | open (pending engine_cells) | engine whole run e2 | b68ca17 |
-| top cells at synthesis | about 16,000 | 17,337 | over the estimate | runs/top_place_eleven_chains.rst | c2c4362 |
-| engine timing, extracted, every mode | met at SS and FF | setup +10.5 ps, hold +3.7 ps | met | engine whole run e2 (runs/engine_route/signoff_e2.txt) | 86bad4f |
+| engine cells at synthesis | about 24,000 estimated (WAYS 2 to 4); plan corrected to 31,452 at WAYS 2 (specification, Size) | 31,452 | over the estimate, as the corrected plan | engine run e3 | dcc1dd6 |
+| top cells at synthesis | about 16,000 estimated; plan corrected to 16,937 | 16,937 | over the estimate, as the corrected plan | top run t6 | dcc1dd6 |
+| engine timing, extracted, every mode | met at SS and FF | setup +17.8 ps, hold +3.8 ps | met | engine whole run e3 (runs/closure/signoff_e3.txt) | 8d37e62 |
 | top timing, extracted, every mode | met at SS and FF | met in all 72 items (signoff slack) | met | top whole run t5 (runs/top_grid_tree/signoff_t5.txt) | 86bad4f |
 | clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | met at both levels | met | engine whole run e2, top whole run t5 | 86bad4f |
 | flat timing, both levels, every mode | met at SS and FF | setup +16.6 ps, hold +1.4 ps (t3: hold -2.1 ps at the engine outputs) | met | `make flat-timing` on the final netlists of e2 and t5 (runs/flat_timing_t5.txt) | 7aa5e88 |
 | scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass | met | `make scan-sim reset-sim bist-sim` on the final netlists of e2 and t5 (runs/netlist_sims_t5.txt) | 7aa5e88 |
-| engine routing | clean | 0 violations, no wire above M6 | met | engine whole run e2 | 86bad4f |
+| engine routing | clean | 0 violations, no wire above M6 | met | engine whole run e3 | 8d37e62 |
 | top routing | clean, no global-route overflow | no overflow, no wire above M7, 0 violations | met | top whole run t5 (runs/top_grid_tree.rst) | 7aa5e88 |
 | power, workload | | engine 82.3 mW, top 340.2 mW with the four engines | no limit | engine whole run e2, top whole run t5 | 7aa5e88 |
 | static IR drop | 1% engine, 2% top | engine 0.95% VDD, 0.91% VSS; top 3.51% VDD, 3.47% VSS at the engines (the offset table 1.42%) | engine met; top open (pending) | engine run e2 (runs/engine_route/ir_e2.txt), top whole run t5 | 7aa5e88 |
