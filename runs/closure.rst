@@ -85,3 +85,25 @@ Grid. signoff's drop map of t5 fed each engine's 82 mW in at the middle of its M
 The second attempt put the engines' own M7 and M8 straps in their macro grid. pdngen cut the core grid's M8 at the engines' edges, so the offset table reached fewer M9 straps and its drop doubled, and with the engines' halo the margins between the die edge and the engines became channels that pdngen could not repair. The final grid keeps M7 and M8 in the core grid. On t6's routed database the same check read 6.6 mV (0.95%) on VDD and 9.1 mV (1.31%) on VSS. The drop maps are closure/drop_vdd_t5.png and closure/drop_vss_t5.png before, and closure/drop_vdd_t5_new_grid.png and closure/drop_vss_t5_new_grid.png after, each drawn by scripts/drop_map.py with red at the 14 mV limit.
 
 Global routing left no overflow after 16 extra iterations, with M3 the fullest layer at 44.5% and M7 at 28.6%; the denser M7 power straps took 24% of M7's resources against t3. Setup was -13.4 ps and hold -7.0 ps before repair and +20.3 ps and +5.7 ps after it, on global-route parasitics. The congestion map is closure/congestion_t6.png. Detailed routing ended clean.
+
+The ECO stage read e3's views. It moved 206 clock cells onto M5 straps, repaired 624 cells at a 10 ps margin and routed every net afresh in 48 minutes (8,244, 1,333, 1,075 and then 13 violations, clean at the end); on the extracted result 34 cells went to a slower flavour for hold. The hold swaps now keep the same 3 ps at the engine outputs as elsewhere, and one path through a block output was left with nothing to swap. Fill added 33,265 cells.
+
+The whole run (`signoff run signoff/cce_top.toml -j 14`, closure/signoff_t6.txt) started before the top's hand-off views had been written from t6, so its rebuilt check found no built view and failed; written and committed afterwards, they pass (`signoff --only rebuilt`, 12 of 12 at the top and 10 of 10 at the engine). What the run found:
+
+- LVS passes: the short into u_engine1's margin has gone with the closed abstract.
+- IR drop passes, as it did on the routed database before the ECO (--only ir: 0.95% on VDD, 1.31% on VSS).
+- Placement, grid, equivalence, electrical, crossings, macros, coverage, the bench, routing, gatesim and the mutants pass.
+- Electrical passes, with the offset table's 46 tied mask pins still on one tie cell.
+- slack fails in the four modes at FF: hold -2.5 ps on 51 of 10,483 endpoints, 56 ps in all, the worst from u_source_port.skid_valid into a scan input of g_pair[1]'s ingress registers. The ECO repairs hold by buffers before it routes again and only by Vt swaps after the final extraction, and the reroute left these.
+- clocks fails at TT on one pin: bist_fail_high[10] hangs on the trunk net clknet_2_3_0_core_clk_regs, which drives 16 buffers and this one register over 47 x 36 um, 97.9 ps of slew. The leaf step moves only buffers that drive registers alone.
+
+Own checks on the final netlists of e3 and t6:
+
+- make check-bist-mux passes at both levels (1,296 engine and 104 top macro inputs, each behind one AO22).
+- make scan-sim, reset-sim and bist-sim pass (37 macros within 3,554 core cycles).
+- make check-physical fails on the top's pins: the 99 east M6 pins were 0.283 um long and, placed by their centre, ended 1 nm beyond the die. Their length is now even (376ef14), which a rerun of the top's floorplan stage confirmed; the rest passes at both levels (engine 52.8% as sized, 57.6% in the final database, SLVT 7.6% and 8.6%).
+- make flat-timing passes setup in every mode (+19.0 ps at SS in func) and fails hold at FF by up to 12.4 ps on 63 endpoints, the scan inputs' paths into the collector's first chain registers, which the top's whole run through the views reads as met. The view comparison is within 3 ps at 1,281 of the 1,288 engine ports at each corner; ctl_idle and three other outputs differ by up to 4.3 ps at SS and 6.2 ps at FF.
+
+DRC of the top had finished 73 of its 130 windows when this record was written, and the run had not ended; the markers in those windows' reports include V1.M2.EN.2, M4.W.5 and GCUT.AUX.1 near some of them, which e3's 36 engine windows did not show, and none of V1.S.3 or M6.S.2. Which of them signoff counts, and where they lie, is for the next pass.
+
+Not done in this pass: a new engine run with the tie and leaf fixes, hold buffers after the top's final extraction, a top run from the floorplan with the even pin lengths, the netlist BIST fault runs and scan capture on e3 and t6, and `make signoff` end to end from a clean checkout.

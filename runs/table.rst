@@ -110,3 +110,19 @@ Slack is the worst at SS for setup and at FF for hold, in ns, over the four mode
      - 0
      - 0 (router); 130 V1.S.3 and 8 M6.S.2 markers (DRC deck)
      - 56,484 (t3's global route; t5 swapped 62 cells)
+   * - :doc:`closure` (e3)
+     - engine final, whole signoff (make)
+     - +0.0178 (every mode, extracted)
+     - 0
+     - +0.0038
+     - 0
+     - 0 (router); 0 (DRC deck, 36 windows)
+     - 7,259 (cells, final)
+   * - :doc:`closure` (t6)
+     - top final, whole signoff
+     - met in every mode (extracted); flat +0.0190
+     - 0
+     - -0.0025 (signoff, 51 endpoints); flat -0.0124
+     - 0
+     - 0 (router); see the record for the DRC deck
+     - 56,340 (cells and macros, final)

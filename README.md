@@ -23,24 +23,29 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | engine cells at synthesis | about 24,000 estimated (WAYS 2 to 4); plan corrected to 31,452 at WAYS 2 (specification, Size) | 31,452 | over the estimate, as the corrected plan | engine run e3 | dcc1dd6 |
 | top cells at synthesis | about 16,000 estimated; plan corrected to 16,937 | 16,937 | over the estimate, as the corrected plan | top run t6 | dcc1dd6 |
 | engine timing, extracted, every mode | met at SS and FF | setup +17.8 ps, hold +3.8 ps | met | engine whole run e3 (runs/closure/signoff_e3.txt) | 8d37e62 |
-| top timing, extracted, every mode | met at SS and FF | met in all 72 items (signoff slack) | met | top whole run t5 (runs/top_grid_tree/signoff_t5.txt) | 86bad4f |
-| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | met at both levels | met | engine whole run e2, top whole run t5 | 86bad4f |
-| flat timing, both levels, every mode | met at SS and FF | setup +16.6 ps, hold +1.4 ps (t3: hold -2.1 ps at the engine outputs) | met | `make flat-timing` on the final netlists of e2 and t5 (runs/flat_timing_t5.txt) | 7aa5e88 |
-| scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass | met | `make scan-sim reset-sim bist-sim` on the final netlists of e2 and t5 (runs/netlist_sims_t5.txt) | 7aa5e88 |
+| top timing, extracted, every mode | met at SS and FF | setup met; hold -2.5 ps at FF on 51 of 10,483 endpoints | open (pending) | top whole run t6 (runs/closure/signoff_t6.txt) | ce98885 |
+| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | port skew met at both levels; clock slew at TT 77.8 ps on 31 engine pins and 97.9 ps on one top pin | open (pending) | engine whole run e3, top whole run t6 | ce98885 |
+| flat timing, both levels, every mode | met at SS and FF | setup +19.0 ps; hold -12.4 ps at FF on 63 scan-input paths | open (pending) | `make flat-timing` on the final netlists of e3 and t6 | ce98885 |
+| scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass | met | `make scan-sim reset-sim bist-sim` on the final netlists of e3 and t6 | ce98885 |
 | engine routing | clean | 0 violations, no wire above M6 | met | engine whole run e3 | 8d37e62 |
-| top routing | clean, no global-route overflow | no overflow, no wire above M7, 0 violations | met | top whole run t5 (runs/top_grid_tree.rst) | 7aa5e88 |
+| top routing | clean, no global-route overflow | no overflow, no wire above M7, 0 violations | met | top run t6 (runs/closure.rst) | ce98885 |
 | power, workload | | engine 82.3 mW, top 340.2 mW with the four engines | no limit | engine whole run e2, top whole run t5 | 7aa5e88 |
-| static IR drop | 1% engine, 2% top | engine 0.95% VDD, 0.91% VSS; top 3.51% VDD, 3.47% VSS at the engines (the offset table 1.42%) | engine met; top open (pending) | engine run e2 (runs/engine_route/ir_e2.txt), top whole run t5 | 7aa5e88 |
+| static IR drop | 1% engine, 2% top | engine 0.95%; top 0.95% VDD and 1.31% VSS on t6's routed database | met | engine whole run e3, top run t6 (signoff --only ir; whole run t6) | ce98885 |
 | DRC in the sampled windows | clean | engine: 45 markers of V1.S.3; top: 130 of V1.S.3 and 8 of M6.S.2 | open at both levels (pending) | engine whole run e2, top whole run t5 | 7aa5e88 |
-| LVS (metal traced to pins) | clean | engine clean; top: one short, net9041 into u_engine1's margin | engine met, top open (pending) | engine whole run e2, top whole run t5 | 7aa5e88 |
-| partition utilization | 52% | 52.0% as sized, 57.3% in the final engine | met as sized | `make check-physical` on the final databases of e2 and t5 (runs/own_checks_t5.txt) | 7aa5e88 |
-| aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` on the final databases of e2 and t5 (runs/own_checks_t5.txt) | 7aa5e88 |
-| channel between the pairs | at most 12 um | 11.38 um | met | `make check-physical` on the final databases of e2 and t5 (runs/own_checks_t5.txt) | 7aa5e88 |
-| SLVT share | at most 28% of cells | 9.6% engine, 9.1% top | met | `make check-physical` on the final databases of e2 and t5 (runs/own_checks_t5.txt) | 7aa5e88 |
-| scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` on the final netlists of e2 and t5 (runs/netlist_sims_t5.txt) | 7aa5e88 |
+| LVS (metal traced to pins) | clean | clean at both levels | met | engine whole run e3, top whole run t6 | ce98885 |
+| partition utilization | 52% | 52.8% as sized in the outline fixed at RTL freeze, 57.6% in the final engine | within 1% as sized | `make check-physical` on the final databases of e3 and t6 | ce98885 |
+| aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` on the final databases of e3 and t6 | ce98885 |
+| channel between the pairs | at most 12 um | 11.38 um | met | `make check-physical` on the final databases of e3 and t6 | ce98885 |
+| SLVT share | at most 28% of cells | 7.6% engine, 8.6% top | met | `make check-physical` on the final databases of e3 and t6 | ce98885 |
+| scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` on the final netlists of e3 and t6 | ce98885 |
+| BIST multiplexers | exactly one 2:1 multiplexer at each macro input, none on read data | 1,296 engine and 104 top inputs, each one AO22 behind its wrapper register; read data clean | met | `make check-bist-mux` on the final netlists of e3 and t6 | ce98885 |
+| BIST per macro, netlist | each macro's fault sets its own fail bit alone, within 20,000 cycles | 50 of 50 cases (37 single-cell faults, 8 stuck-at cases, 4 address faults), 3,554 cycles each | met on e2 and t5; not yet run on e3 and t6 | `make bist-faults` | 21e628a |
+| scan capture, netlist | every chain captures as on the scan-stage netlist | 24,361 registers over 32 loads, no difference | met on e2 and t5; not yet run on e3 and t6 | `make scan-capture` | 21e628a |
+| engine views against flat timing | within 3 ps at every engine port | 1,281 of 1,288 ports; ctl_idle and three other outputs up to 4.3 ps at SS and 6.2 ps at FF | open (pending) | `make flat-timing` on e3 and t6 | ce98885 |
+| electrical, engine | slew and capacitance limits | 244 to 254 pins of one tie net over the slew limit | open (pending), fix in the placement stage | engine whole run e3 | ce98885 |
 | ingress and egress latency | 5 and 6 cycles | 5 and 5, RTL assertions in every bench run | within | `signoff run signoff/cce_top.toml --only design,bench` | b68ca17 |
 
-The known misses are in signoff/pending. At the top, signoff's drop map draws each engine's current into the grid at the middle of its M6 supply pins, and the top's M7 straps pass that line at 1.1 um and more, so the engines read 3.5%; straps over the engines' middles and a denser M8 need a new top route. A spine net runs in the margin that the engine's abstract leaves open along its edges, which LVS reports as a short into u_engine1; the abstract needs obstructions to the block's edges. Neither level's router knows the deck's 30 nm corner-to-corner rule for V1. Through the engine's views, hold at the engines' outputs reads about 14 ps better than flat, so the top's ECO keeps 15 ps there; flat timing then passes. The engine is 26% over the planned 24,000 cells even at the smallest WAYS: the decoder's read-ahead during a drain and the compress unit's eight-byte test and extension read, which the review of the specification called for, cost about 3,800 cells.
+The known misses are in signoff/pending, each with its figure and cause. In engine run e3 the hash banks' tied write masks hang 256 multiplexer inputs on one tie cell (1.12 ns of slew), and one leaf clock buffer stands 26 um from the far end of its registers (77.8 ps of clock slew); the placement stage now gives each constant pin its own tie cell and the tree stage moves leaves to the middle of their registers, which takes a new engine run. In top run t6, hold misses by 2.5 ps at FF on 51 scan-input paths after the ECO's last reroute (12.4 ps flat), one register hangs on a clock trunk net (97.9 ps of clock slew), and the east M6 pins ended 1 nm beyond the die, now mended in the floorplan. The same-word rule of review row R3-5 costs 3.0% of the workload's compressed size on the reference model and is left for after the release. Run t6 is not a database that make rebuilds: its stages ran one by one, its placement and tree against the earlier engine's views. `make signoff` has not yet been run end to end from a clean checkout.
 
 ## Building and testing
 
