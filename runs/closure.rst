@@ -104,6 +104,34 @@ Own checks on the final netlists of e3 and t6:
 - make check-physical fails on the top's pins: the 99 east M6 pins were 0.283 um long and, placed by their centre, ended 1 nm beyond the die. Their length is now even (376ef14), which a rerun of the top's floorplan stage confirmed; the rest passes at both levels (engine 52.8% as sized, 57.6% in the final database, SLVT 7.6% and 8.6%).
 - make flat-timing passes setup in every mode (+19.0 ps at SS in func) and fails hold at FF by up to 12.4 ps on 63 endpoints, the scan inputs' paths into the collector's first chain registers, which the top's whole run through the views reads as met. The view comparison is within 3 ps at 1,281 of the 1,288 engine ports at each corner; ctl_idle and three other outputs differ by up to 4.3 ps at SS and 6.2 ps at FF.
 
-DRC of the top had finished 73 of its 130 windows when this record was written, and the run had not ended; the markers in those windows' reports include V1.M2.EN.2, M4.W.5 and GCUT.AUX.1 near some of them, which e3's 36 engine windows did not show, and none of V1.S.3 or M6.S.2. Which of them signoff counts, and where they lie, is for the next pass.
+DRC passes at the top in all 130 sampled windows: no marker of V1.S.3 or M6.S.2, nor of any other rule that signoff judges. The whole run ended SIGNOFF FAIL with 26 checks passing: setup +16.4 ps at SS, IR drop 1.31% (9.1 mV, VSS, at u_engine1), power 340.4 mW, mutants 27 of 30 and 17 of 20. It failed slack and clocks (above), rebuilt (the views written after the run started), levels (the engine's run e3 fails) and record (the synthesized cell count changed with the multiplexers).
+
+.. list-table:: Top, runs t5 and t6 (signoff, extracted)
+   :header-rows: 1
+
+   * - figure
+     - t5
+     - t6
+   * - IR drop, VDD and VSS
+     - 3.51%, 3.47%
+     - 0.95%, 1.31%
+   * - DRC rules failing
+     - V1.S.3 (130), M6.S.2 (8)
+     - none
+   * - LVS
+     - one short into u_engine1
+     - clean
+   * - setup at SS, hold at FF
+     - met, met
+     - +16.4 ps, -2.5 ps (51 endpoints)
+   * - clock slew at TT
+     - passing
+     - 97.9 ps on one pin
+   * - power, workload
+     - 340.2 mW
+     - 340.4 mW
+   * - placed cells (top level)
+     - 25,294
+     - 25,242
 
 Not done in this pass: a new engine run with the tie and leaf fixes, hold buffers after the top's final extraction, a top run from the floorplan with the even pin lengths, the netlist BIST fault runs and scan capture on e3 and t6, and `make signoff` end to end from a clean checkout.

@@ -124,5 +124,5 @@ Slack is the worst at SS for setup and at FF for hold, in ns, over the four mode
      - 0
      - -0.0025 (signoff, 51 endpoints); flat -0.0124
      - 0
-     - 0 (router); see the record for the DRC deck
-     - 56,340 (cells and macros, final)
+     - 0 (router); 0 (DRC deck, 130 windows)
+     - 56,326 (cells and macros, final)

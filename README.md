@@ -4,7 +4,7 @@ magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MH
 
 ![Final top: four engine partitions beside the spine](runs/closure/final_t6.png)
 
-**The design is not signed off.** Both levels are routed, filled and streamed to GDS, and each has had a whole `signoff run` in every mode and corner. The latest engine, run e3, was built by make; its whole run ends SIGNOFF FAIL with 26 checks passing: timing, DRC (V1.S.3 now clean), LVS, IR drop, routing and the mutants pass, and one tie net's slew and the clock slew behind one leaf buffer fail, with their fixes in the scripts but not yet run. The top's run t6, with a new power grid, a closed abstract and the new pin shapes, is recorded in runs/closure.rst. Every miss is listed with its figure and cause in signoff/pending and in the run records.
+**The design is not signed off.** Both levels are routed, filled and streamed to GDS, and each has had a whole `signoff run` in every mode and corner. The latest engine, run e3, was built by make; its whole run ends SIGNOFF FAIL with 26 checks passing: timing, DRC (V1.S.3 now clean), LVS, IR drop, routing and the mutants pass, and one tie net's slew and the clock slew behind one leaf buffer fail, with their fixes in the scripts but not yet run. The top's run t6, with a new power grid, a closed abstract and the new pin shapes, ends SIGNOFF FAIL with 26 checks passing: DRC, LVS, IR drop (1.31%), electrical, routing and the mutants pass, and hold at FF (-2.5 ps on 51 scan-input paths) and one clock pin's slew fail (runs/closure.rst). Every miss is listed with its figure and cause in signoff/pending and in the run records.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -15,23 +15,23 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | sustained rate, 256-chunk workload | at least 15.0 bytes a cycle | 15.35 (whole run 15.18) | met | bench run workload | b68ca17 |
 | fill-only rate | | 15.57 bytes a cycle | no limit | bench run rates | b68ca17 |
 | compress rate at 2 KiB a chunk, incompressible | about 8 and 5.3 in the plan | 7.59 and 5.20 | near the plan | bench run rates | b68ca17 |
-| memory BIST, all 37 macros | at most 20,000 core cycles | 3,554 on the RTL and on the final netlists | met | bench run bist, `make bist-sim` | b68ca17 |
-| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim) | met | gatesim in engine whole run e2 and top whole run t5 | 86bad4f |
-| line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% and 99.6% | met | top whole run t5, engine whole run e2; also in CI | b68ca17 |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | top whole run t5 | 86bad4f |
-| mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | engine whole run e2 | 86bad4f |
+| memory BIST, all 37 macros | at most 20,000 core cycles | 3,554 on the RTL and on the final netlists | met | bench run bist, `make bist-sim` on the final netlists of e3 and t6 | f64fde8 |
+| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim) | met | gatesim in engine whole run e3 and top whole run t6 | f64fde8 |
+| line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% and 99.6% | met | top whole run t6, engine whole run e3; also in CI | f64fde8 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | top whole run t6 | f64fde8 |
+| mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | engine whole run e3 | 8d37e62 |
 | engine cells at synthesis | about 24,000 estimated (WAYS 2 to 4); plan corrected to 31,452 at WAYS 2 (specification, Size) | 31,452 | over the estimate, as the corrected plan | engine run e3 | dcc1dd6 |
 | top cells at synthesis | about 16,000 estimated; plan corrected to 16,937 | 16,937 | over the estimate, as the corrected plan | top run t6 | dcc1dd6 |
 | engine timing, extracted, every mode | met at SS and FF | setup +17.8 ps, hold +3.8 ps | met | engine whole run e3 (runs/closure/signoff_e3.txt) | 8d37e62 |
-| top timing, extracted, every mode | met at SS and FF | setup met; hold -2.5 ps at FF on 51 of 10,483 endpoints | open (pending) | top whole run t6 (runs/closure/signoff_t6.txt) | ce98885 |
+| top timing, extracted, every mode | met at SS and FF | setup +16.4 ps; hold -2.5 ps at FF on 51 of 10,483 endpoints | open (pending) | top whole run t6 (runs/closure/signoff_t6.txt) | f64fde8 |
 | clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | port skew met at both levels; clock slew at TT 77.8 ps on 31 engine pins and 97.9 ps on one top pin | open (pending) | engine whole run e3, top whole run t6 | ce98885 |
 | flat timing, both levels, every mode | met at SS and FF | setup +19.0 ps; hold -12.4 ps at FF on 63 scan-input paths | open (pending) | `make flat-timing` on the final netlists of e3 and t6 | ce98885 |
 | scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass | met | `make scan-sim reset-sim bist-sim` on the final netlists of e3 and t6 | ce98885 |
 | engine routing | clean | 0 violations, no wire above M6 | met | engine whole run e3 | 8d37e62 |
 | top routing | clean, no global-route overflow | no overflow, no wire above M7, 0 violations | met | top run t6 (runs/closure.rst) | ce98885 |
-| power, workload | | engine 82.3 mW, top 340.2 mW with the four engines | no limit | engine whole run e2, top whole run t5 | 7aa5e88 |
-| static IR drop | 1% engine, 2% top | engine 0.95%; top 0.95% VDD and 1.31% VSS on t6's routed database | met | engine whole run e3, top run t6 (signoff --only ir; whole run t6) | ce98885 |
-| DRC in the sampled windows | clean | engine: 45 markers of V1.S.3; top: 130 of V1.S.3 and 8 of M6.S.2 | open at both levels (pending) | engine whole run e2, top whole run t5 | 7aa5e88 |
+| power, workload | | engine 82.3 mW, top 340.4 mW with the four engines | no limit | engine whole run e3, top whole run t6 | f64fde8 |
+| static IR drop | 1% engine, 2% top | engine 0.95%; top 1.31% (VSS, at u_engine1) | met | engine whole run e3, top whole run t6 | f64fde8 |
+| DRC in the sampled windows | clean | clean at both levels (engine 36 windows, top 130) | met | engine whole run e3, top whole run t6 | f64fde8 |
 | LVS (metal traced to pins) | clean | clean at both levels | met | engine whole run e3, top whole run t6 | ce98885 |
 | partition utilization | 52% | 52.8% as sized in the outline fixed at RTL freeze, 57.6% in the final engine | within 1% as sized | `make check-physical` on the final databases of e3 and t6 | ce98885 |
 | aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` on the final databases of e3 and t6 | ce98885 |
