@@ -97,10 +97,10 @@ The whole run (`signoff run signoff/cce_top.toml -j 14`, closure/signoff_t6.txt)
 - slack fails in the four modes at FF: hold -2.5 ps on 51 of 10,483 endpoints, 56 ps in all, the worst from u_source_port.skid_valid into a scan input of g_pair[1]'s ingress registers. The ECO repairs hold by buffers before it routes again and only by Vt swaps after the final extraction, and the reroute left these.
 - clocks fails at TT on one pin: bist_fail_high[10] hangs on the trunk net clknet_2_3_0_core_clk_regs, which drives 16 buffers and this one register over 47 x 36 um, 97.9 ps of slew. The leaf step moves only buffers that drive registers alone.
 
-Own checks on the final netlists of e3 and t6:
+Own checks on the final netlists of e3 and t6 (closure/own_checks_t6.txt, closure/flat_timing_t6.txt):
 
 - make check-bist-mux passes at both levels (1,296 engine and 104 top macro inputs, each behind one AO22).
-- make scan-sim, reset-sim and bist-sim pass (37 macros within 3,554 core cycles).
+- make scan-sim, reset-sim and bist-sim pass (37 macros within 3,554 core cycles), and so do make bist-faults (50 of 50 cases, closure/bist_faults_t6.txt) and make scan-capture (24,361 registers over 32 loads, no difference from the placed netlists; 144 of 178 clock gates opened by the loads, since their test enable is on scan_en).
 - make check-physical fails on the top's pins: the 99 east M6 pins were 0.283 um long and, placed by their centre, ended 1 nm beyond the die. Their length is now even (376ef14), which a rerun of the top's floorplan stage confirmed; the rest passes at both levels (engine 52.8% as sized, 57.6% in the final database, SLVT 7.6% and 8.6%).
 - make flat-timing passes setup in every mode (+19.0 ps at SS in func) and fails hold at FF by up to 12.4 ps on 63 endpoints, the scan inputs' paths into the collector's first chain registers, which the top's whole run through the views reads as met. The view comparison is within 3 ps at 1,281 of the 1,288 engine ports at each corner; ctl_idle and three other outputs differ by up to 4.3 ps at SS and 6.2 ps at FF.
 
@@ -134,4 +134,4 @@ DRC passes at the top in all 130 sampled windows: no marker of V1.S.3 or M6.S.2,
      - 25,294
      - 25,242
 
-Not done in this pass: a new engine run with the tie and leaf fixes, hold buffers after the top's final extraction, a top run from the floorplan with the even pin lengths, the netlist BIST fault runs and scan capture on e3 and t6, and `make signoff` end to end from a clean checkout.
+Not done in this pass: a new engine run with the tie and leaf fixes, hold buffers after the top's final extraction, a top run from the floorplan with the even pin lengths, and `make signoff` end to end from a clean checkout.

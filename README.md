@@ -39,8 +39,8 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | SLVT share | at most 28% of cells | 7.6% engine, 8.6% top | met | `make check-physical` on the final databases of e3 and t6 | ce98885 |
 | scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` on the final netlists of e3 and t6 | ce98885 |
 | BIST multiplexers | exactly one 2:1 multiplexer at each macro input, none on read data | 1,296 engine and 104 top inputs, each one AO22 behind its wrapper register; read data clean | met | `make check-bist-mux` on the final netlists of e3 and t6 | ce98885 |
-| BIST per macro, netlist | each macro's fault sets its own fail bit alone, within 20,000 cycles | 50 of 50 cases (37 single-cell faults, 8 stuck-at cases, 4 address faults), 3,554 cycles each | met on e2 and t5; not yet run on e3 and t6 | `make bist-faults` | 21e628a |
-| scan capture, netlist | every chain captures as on the scan-stage netlist | 24,361 registers over 32 loads, no difference | met on e2 and t5; not yet run on e3 and t6 | `make scan-capture` | 21e628a |
+| BIST per macro, netlist | each macro's fault sets its own fail bit alone, within 20,000 cycles | 50 of 50 cases (37 single-cell faults, 8 stuck-at cases, 4 address faults), 3,554 cycles each | met | `make bist-faults` on the final netlists of e3 and t6 | f41434c |
+| scan capture, netlist | every chain captures as on the scan-stage netlist | 24,361 registers in 59 chains over 32 loads, no difference; 144 of 178 clock gates opened by the loads | met | `make scan-capture` on the final netlists of e3 and t6 | f41434c |
 | engine views against flat timing | within 3 ps at every engine port | 1,281 of 1,288 ports; ctl_idle and three other outputs up to 4.3 ps at SS and 6.2 ps at FF | open (pending) | `make flat-timing` on e3 and t6 | ce98885 |
 | electrical, engine | slew and capacitance limits | 244 to 254 pins of one tie net over the slew limit | open (pending), fix in the placement stage | engine whole run e3 | ce98885 |
 | ingress and egress latency | 5 and 6 cycles | 5 and 5, RTL assertions in every bench run | within | `signoff run signoff/cce_top.toml --only design,bench` | b68ca17 |
