@@ -82,7 +82,7 @@ Grid. signoff's drop map of t5 fed each engine's 82 mW in at the middle of its M
      - 9.4 mV (1.35%)
      - the offset table (VDD), the engines (VSS)
 
-The second attempt put the engines' own M7 and M8 straps in their macro grid. pdngen cut the core grid's M8 at the engines' edges, so the offset table reached fewer M9 straps and its drop doubled, and with the engines' halo the margins between the die edge and the engines became channels that pdngen could not repair. The final grid keeps M7 and M8 in the core grid. On t6's routed database the same check read 6.6 mV (0.95%) on VDD and 9.1 mV (1.31%) on VSS. The drop maps are closure/drop_vdd_t5.png and closure/drop_vss_t5.png before, and closure/drop_vdd_t5_new_grid.png and closure/drop_vss_t5_new_grid.png after, each drawn by scripts/drop_map.py with red at the 14 mV limit.
+The second attempt put the engines' own M7 and M8 straps in their macro grid. pdngen cut the core grid's M8 at the engines' edges, so the offset table reached fewer M9 straps and its drop doubled, and with the engines' halo the margins between the die edge and the engines became channels that pdngen could not repair. The final grid keeps M7 and M8 in the core grid. On t6's routed database the same check read 6.6 mV (0.95%) on VDD and 9.1 mV (1.31%) on VSS. The drop maps are closure/drop_vdd_t5.png and closure/drop_vss_t5.png before, and closure/drop_vdd_t5_new_grid.png and closure/drop_vss_t5_new_grid.png after, each drawn by scripts/drop_map.py with red at the 14 mV limit; closure/drop_vdd_t6.png and closure/drop_vss_t6.png are t6's whole run (6.3 mV and 9.1 mV).
 
 Global routing left no overflow after 16 extra iterations, with M3 the fullest layer at 44.5% and M7 at 28.6%; the denser M7 power straps took 24% of M7's resources against t3. Setup was -13.4 ps and hold -7.0 ps before repair and +20.3 ps and +5.7 ps after it, on global-route parasitics. The congestion map is closure/congestion_t6.png. Detailed routing ended clean.
 
@@ -100,7 +100,7 @@ The whole run (`signoff run signoff/cce_top.toml -j 14`, closure/signoff_t6.txt)
 Own checks on the final netlists of e3 and t6 (closure/own_checks_t6.txt, closure/flat_timing_t6.txt):
 
 - make check-bist-mux passes at both levels (1,296 engine and 104 top macro inputs, each behind one AO22).
-- make scan-sim, reset-sim and bist-sim pass (37 macros within 3,554 core cycles), and so do make bist-faults (50 of 50 cases, closure/bist_faults_t6.txt) and make scan-capture (24,361 registers over 32 loads, no difference from the placed netlists; 144 of 178 clock gates opened by the loads, since their test enable is on scan_en).
+- make scan-sim, reset-sim and bist-sim pass (37 macros within 3,554 core cycles), and so do make bist-faults (50 of 50 cases, closure/bist_faults_t6.txt) and make scan-capture (closure/scan_capture_t6.txt, 24,361 registers over 32 loads, no difference from the placed netlists; 144 of 178 clock gates opened by the loads, since their test enable is on scan_en).
 - make check-physical fails on the top's pins: the 99 east M6 pins were 0.283 um long and, placed by their centre, ended 1 nm beyond the die. Their length is now even (376ef14), which a rerun of the top's floorplan stage confirmed; the rest passes at both levels (engine 52.8% as sized, 57.6% in the final database, SLVT 7.6% and 8.6%).
 - make flat-timing passes setup in every mode (+19.0 ps at SS in func) and fails hold at FF by up to 12.4 ps on 63 endpoints, the scan inputs' paths into the collector's first chain registers, which the top's whole run through the views reads as met. The view comparison is within 3 ps at 1,281 of the 1,288 engine ports at each corner; ctl_idle and three other outputs differ by up to 4.3 ps at SS and 6.2 ps at FF.
 
@@ -114,7 +114,7 @@ DRC passes at the top in all 130 sampled windows: no marker of V1.S.3 or M6.S.2,
      - t6
    * - IR drop, VDD and VSS
      - 3.51%, 3.47%
-     - 0.95%, 1.31%
+     - 0.90%, 1.31%
    * - DRC rules failing
      - V1.S.3 (130), M6.S.2 (8)
      - none
