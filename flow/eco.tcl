@@ -50,7 +50,9 @@ set changed {}
 if {$structural} {
     repair_design
     repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,clone"
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+    # a level's settings may ask for more hold margin ahead of the reroute, where its paths move more once routed
+    set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 10}]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 
     # only new, resized and supply-moved cells may move, so the cells as routed are locked around legalization. A
     # Vt swap keeps the footprint.
@@ -104,6 +106,10 @@ if {[llength $changed]} {
     file copy -force $input $build/eco.odb
 }
 source flow/hold_swap.tcl
+# a level's own last step on extracted wires, where it has one
+if {[file exists flow/${design}_eco_tail.tcl]} {
+    source flow/${design}_eco_tail.tcl
+}
 
 # swaps for the final stage
 # extraction drops the router's patches from the database in memory, so the database is written ahead of it and

@@ -14,3 +14,6 @@ $(BUILD)/cce_top/global_route.odb: $(BUILD)/cce_top/cts.odb $(FLOW_DIR)/cce_top_
 
 $(BUILD)/cce_top/route.odb: $(BUILD)/cce_top/global_route.odb $(FLOW_DIR)/cce_top_route.tcl $(FLOW_DIR)/via_rules.tcl $(FLOW_DIR)/via_supply.tcl
 	$(call STAGE,cce_top,cce_top_route)
+
+# the top's ECO reads its hold margin from the top's settings, and runs the top's own last step on extracted wires
+$(BUILD)/cce_top/eco.odb: $(FLOW_DIR)/cce_top_settings.tcl $(wildcard $(FLOW_DIR)/cce_top_eco_tail.tcl)
