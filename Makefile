@@ -1,6 +1,8 @@
 FLOW_DIR := $(CURDIR)/flow
 BUILD := build
 THREADS := 8
+# the stage scripts set their thread count from THREADS, which make exports to every recipe
+export THREADS
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 MODES := func bist shift capture
 SHELL := bash

@@ -1,7 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set design $::env(DESIGN)
 set build $::env(BUILD)/$design
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+if {![info exists ::env(THREADS)]} {
+    error "THREADS is not set: the stages run at the thread count that make pins"
+}
+set_thread_count $::env(THREADS)
 source $platform/liberty_suppressions.tcl
 # the fast libraries lack a few arcs of XOR and half-adder cells that the slow ones have
 suppress_message STA 1111
