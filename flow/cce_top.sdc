@@ -72,8 +72,16 @@ if {[llength [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_12
 
 # port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set mgmt [at_mean_arrival mgmt_clk]
+# A session that times the engines flat holds their registers too, which the mean would then count; such a session
+# gives a procedure of its own that counts the top's registers alone, as the top's sign-off does with the engines
+# as hardened blocks, so that both judge the same budgets.
+if {[info commands ::top_port_reference] ne ""} {
+    set core [::top_port_reference core_clk]
+    set mgmt [::top_port_reference mgmt_clk]
+} else {
+    set core [at_mean_arrival core_clk]
+    set mgmt [at_mean_arrival mgmt_clk]
+}
 if {$scan_mode} {
     set south_in 1000
     set north_out 1000

@@ -55,6 +55,98 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 
 source flow/leaf_moves.tcl
 
+# registers on trunk nets
+# the tree builder can leave a register on a net that drives further buffers: in top run t6, bist_fail_high[10]
+# hung on a trunk net that drove 16 buffers over 47 x 36 um, and its clock pin saw 97.9 ps of slew at TT. Each such
+# register goes onto the nearest leaf below the same net, reached through buffers alone, so that it lands behind
+# no clock gate that it was not behind already.
+proc distance {inst iterm} {
+    lassign [$inst getLocation] x y
+    set box [$iterm getBBox]
+    return [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+}
+proc leaves_below {net} {
+    set leaves {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    foreach buffer $buffers {
+        set below [[$buffer findITerm Y] getNet]
+        if {$below eq "NULL"} {
+            continue
+        }
+        set has_registers 0
+        set has_buffers 0
+        foreach iterm [$below getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match clkbuf* [[$iterm getInst] getName]]} {
+                set has_buffers 1
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                set has_registers 1
+            }
+        }
+        if {$has_buffers} {
+            lappend leaves {*}[leaves_below $below]
+        } elseif {$has_registers} {
+            lappend leaves [list $below $buffer]
+        }
+    }
+    return $leaves
+}
+set trunk_moves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        continue
+    }
+    set registers {}
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match clkbuf* [[$iterm getInst] getName]]} {
+            set buffered 1
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend registers $iterm
+        }
+    }
+    if {!$buffered || [llength $registers] == 0} {
+        continue
+    }
+    set leaves [leaves_below $net]
+    if {[llength $leaves] == 0} {
+        error "no leaf below trunk net [$net getName] for its [llength $registers] registers"
+    }
+    foreach iterm $registers {
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            lassign $leaf leaf_net buffer
+            set d [distance $buffer $iterm]
+            if {$best eq "" || $d < $best_distance} {
+                set best $leaf_net
+                set best_distance $d
+            }
+        }
+        puts [format "register %s moved from trunk net %s to leaf net %s, %.1f um away" \
+            [[$iterm getInst] getName] [$net getName] [$best getName] \
+            [expr {double($best_distance) / [$block getDefUnits]}]]
+        $iterm disconnect
+        $iterm connect $best
+        incr trunk_moves
+    }
+}
+puts "registers moved off trunk nets: $trunk_moves"
+
 # buffers placed by hand
 proc place_beside {inst x y} {
     set site 54
@@ -82,11 +174,6 @@ proc insert_buffer {loads name x y} {
 # The table gets a buffer of its own beside its clock pins, fed from the input of its nearest leaf buffer. Beside
 # that leaf, the buffer clocked the table 137 ps after the registers' mean at SS, as it drove the 65 um to the
 # table with the table's 50 fF at the far end.
-proc distance {inst iterm} {
-    lassign [$inst getLocation] x y
-    set box [$iterm getBBox]
-    return [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
-}
 proc tree_root {net} {
     set driver [$net getFirstOutput]
     while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {

@@ -138,6 +138,42 @@ if {$annotate && !$development} {
     set ::clock_tree_built 1
 }
 
+# port budgets
+# the top's constraints count its port delays from the register nearest the mean clock arrival. Its sign-off
+# session leaves the engines' registers out, since they lie inside hardened blocks; here they are in the netlist,
+# and with them the mean would move, so that this session judged other input and output budgets than sign-off
+# does. The reference is therefore taken from the top's own registers: those
+# outside the engines, without register files and clock gates, each at the middle of its earliest and latest
+# rising arrival, and the one nearest their mean (ties by name).
+proc ::top_port_reference {clock} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [all_clocks]
+    set pins {}
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+        set name [get_full_name $pin]
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match u_engine*/* $name] || [string match fakeregfile* $cell] || [string match ICG* $cell]} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            error "port budgets: no clock arrival at $name"
+        }
+        lappend pins [list $name [expr {($early + $late) / 2.0}]]
+    }
+    if {![llength $pins]} {
+        error "port budgets: no register of $clock outside the engines"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap pair $pins {lindex $pair 1}]] / [llength $pins]}]
+    set ranked [lsort -real -index 1 [lsort -index 0 [lmap pair $pins {list [lindex $pair 0] [expr {abs([lindex $pair 1] - $mean)}]}]]]
+    set chosen [lindex $ranked 0 0]
+    puts [format "port budgets of %s: %d top registers, mean arrival %.1f ps, reference %s" $clock [llength $pins] $mean $chosen]
+    return [list -clock $clock -reference_pin [get_pins $chosen]]
+}
+
 # constraints
 # the engine's register files have a typical view only, and the top's constraints derate only the offset
 # table. The engine's own 10% derate on them is applied here, as its own constraints apply it.
