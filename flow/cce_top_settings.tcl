@@ -13,3 +13,9 @@ set max_chain_length 500
 
 # placement
 set place_density 0.55
+
+# ECO
+# the ECO repairs hold on the first extraction and then routes every net again. In top run t6, paths repaired to
+# 10 ps ended at -2.5 ps at FF after that reroute and the Vt swaps, a move of 12.5 ps; the margin covers that and
+# leaves the 3 ps that the swaps on the last extraction keep.
+set eco_hold_margin 16
