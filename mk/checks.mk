@@ -17,3 +17,10 @@ check-physical:
 		grep -q "^physical $$level:" $$log || { echo "FAIL $$level: the check ended early, see $$log"; status=1; }; \
 	done; \
 	exit $$status
+
+# hold buffers of both final databases by what they serve, for the run record
+.PHONY: hold-buffers
+hold-buffers:
+	@status=0; for database in $(ENGINE_DB) $(TOP_DB); do \
+		HOLD_DB=$$database openroad -exit -no_init -threads 2 scripts/hold_buffers.tcl 2>&1 | grep -E "^(hold buffers|FAIL)"; \
+		test $${PIPESTATUS[0]} -eq 0 || status=1; done; exit $$status
