@@ -48,7 +48,11 @@ puts "eco: $buffered port buffers, [expr {$structural ? {cells to add} : {no cel
 
 set changed {}
 if {$structural} {
-    repair_design
+    # the reroute below gives every net a new tree: in engine run e4, a register's 117-load enable net went from
+    # 210 ps at its far loads on the first extraction to 406 ps after it, past the 320 ps limit, where no Vt swap
+    # helps. Nets of more than 32 loads are split, and nets within 40% of the slew limit repaired, before it.
+    set_max_fanout 32 [current_design]
+    repair_design -slew_margin 40
     repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,clone"
     # a level's settings may ask for more hold margin ahead of the reroute, where its paths move more once routed
     set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 10}]
