@@ -50,8 +50,9 @@ set changed {}
 if {$structural} {
     # the reroute below gives every net a new tree: in engine run e4, a register's 117-load enable net went from
     # 210 ps at its far loads on the first extraction to 406 ps after it, past the 320 ps limit, where no Vt swap
-    # helps. Nets of more than 32 loads are split, and nets within 40% of the slew limit repaired, before it.
-    set_max_fanout 32 [current_design]
+    # helps. Nets within 40% of the slew limit are therefore repaired before it (150 nets in e4's routed
+    # database). A limit of 32 loads a net as well put chains of small fanout buffers on the decoder's paths,
+    # which only the extraction after the reroute showed, at -66.7 ps.
     repair_design -slew_margin 40
     repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,clone"
     # a level's settings may ask for more hold margin ahead of the reroute, where its paths move more once routed
