@@ -42,17 +42,16 @@ source flow/supply_moves.tcl
 global_connect
 source flow/setup_swap.tcl
 source flow/slew_swap.tcl
-set structural [expr {$buffered > 0 || [llength $::supply_moved] > 0 || [sta::worst_slack -min -scene fast] < 0 || [sta::worst_slack -max -scene slow] < 0 ||
+source flow/load_split.tcl
+set structural [expr {$buffered > 0 || $split_buffers > 0 || [llength $::supply_moved] > 0 || [sta::worst_slack -min -scene fast] < 0 || [sta::worst_slack -max -scene slow] < 0 ||
     [sta::max_slew_violation_count] > 0}]
 puts "eco: $buffered port buffers, [expr {$structural ? {cells to add} : {no cells to add}}]"
 
 set changed {}
 if {$structural} {
-    # the reroute below gives every net a new tree: in engine run e4, a register's 117-load enable net went from
-    # 210 ps at its far loads on the first extraction to 406 ps after it, past the 320 ps limit, where no Vt swap
-    # helps. Nets within 40% of the slew limit are therefore repaired before it (150 nets in e4's routed
-    # database). A limit of 32 loads a net as well put chains of small fanout buffers on the decoder's paths,
-    # which only the extraction after the reroute showed, at -66.7 ps.
+    # nets within 40% of the slew limit are repaired before the reroute, which gives every net a new tree (see
+    # flow/load_split.tcl). A limit of 32 loads a net put chains of small fanout buffers on the engine's decoder
+    # paths in run e4, which only the extraction after the reroute showed, at -66.7 ps, and is not used.
     repair_design -slew_margin 40
     repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,clone"
     # a level's settings may ask for more hold margin ahead of the reroute, where its paths move more once routed
