@@ -18,6 +18,15 @@ foreach bterm [$block getBTerms] {
             continue
         }
     } elseif {$driver ne "NULL" && [is_buffer [$driver getInst]] && [llength $loads] == 0} {
+        # a buffer alone already drives the port. One weaker than the port buffer is sized up to it: ctl_idle left
+        # placement behind a BUFx2 that drove 16 fF of the top's wire, and flat timing read its load 8.7 ps later
+        # than the engine's fast view did, where every output behind a BUFx4 agreed within 1 ps.
+        set inst [$driver getInst]
+        if {[regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> drive] && $drive < 4} {
+            $inst swapMaster $port_master
+            puts "port buffers: [$inst getName] at [$bterm getName] sized up to [$port_master getName]"
+            incr buffered
+        }
         continue
     }
     set name [string map {[ _ ] _} [$bterm getName]]
