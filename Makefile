@@ -81,7 +81,7 @@ engine-cts: $(BUILD)/cce_engine/cts.odb
 engine-grt: $(BUILD)/cce_engine/global_route.odb
 engine-route: $(BUILD)/cce_engine/route.odb
 
-$(BUILD)/cce_engine/cts.odb: $(BUILD)/cce_engine/place.odb $(SEQ_LIBS) $(FLOW_DIR)/cce_engine_cts.tcl $(FLOW_DIR)/leaf_moves.tcl
+$(BUILD)/cce_engine/cts.odb: $(BUILD)/cce_engine/place.odb $(SEQ_LIBS) $(FLOW_DIR)/cce_engine_cts.tcl $(FLOW_DIR)/leaf_moves.tcl $(FLOW_DIR)/leaf_split.tcl
 	$(call STAGE,cce_engine,cce_engine_cts)
 
 $(BUILD)/cce_engine/global_route.odb: $(BUILD)/cce_engine/cts.odb $(FLOW_DIR)/cce_engine_grt.tcl
@@ -98,7 +98,7 @@ top-final: $(BUILD)/cce_top/final.odb
 top-gds: $(BUILD)/cce_top/final.gds
 
 # the last misses on extracted wires are repaired on the routed database, and only the touched nets are routed again
-ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,eco.tcl load_split.tcl leaf_recenter.tcl port_buffers.tcl supply_moves.tcl setup_swap.tcl slew_swap.tcl hold_swap.tcl via_rules.tcl via_supply.tcl)
+ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,eco.tcl load_split.tcl port_buffers.tcl supply_moves.tcl setup_swap.tcl slew_swap.tcl hold_swap.tcl via_rules.tcl via_supply.tcl)
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(ECO_SCRIPTS)
 	$(call STAGE,$*,eco)
 

@@ -33,6 +33,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -apply_ndr none
+source flow/leaf_split.tcl
 source flow/leaf_moves.tcl
 
 # register file clock buffers

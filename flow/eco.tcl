@@ -38,13 +38,12 @@ foreach inst [$block getInsts] {
 }
 set ::eco_swaps {}
 source flow/port_buffers.tcl
-source flow/leaf_recenter.tcl
 source flow/supply_moves.tcl
 global_connect
 source flow/setup_swap.tcl
 source flow/slew_swap.tcl
 source flow/load_split.tcl
-set structural [expr {$buffered > 0 || $split_buffers > 0 || [llength $::leaf_moved] > 0 || [llength $::supply_moved] > 0 || [sta::worst_slack -min -scene fast] < 0 || [sta::worst_slack -max -scene slow] < 0 ||
+set structural [expr {$buffered > 0 || $split_buffers > 0 || [llength $::supply_moved] > 0 || [sta::worst_slack -min -scene fast] < 0 || [sta::worst_slack -max -scene slow] < 0 ||
     [sta::max_slew_violation_count] > 0}]
 puts "eco: $buffered port buffers, [expr {$structural ? {cells to add} : {no cells to add}}]"
 
@@ -66,7 +65,7 @@ if {$structural} {
         set before [expr {[dict exists $masters $name] ? [dict get $masters $name] : ""}]
         set now [[$inst getMaster] getName]
         if {$before ne "" && [regsub {_(L|R|SL)$} $before {}] eq [regsub {_(L|R|SL)$} $now {}]
-                && $name ni $::supply_moved && $name ni $::leaf_moved} {
+                && $name ni $::supply_moved} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
             }

@@ -1,8 +1,9 @@
 # leaf buffers beside their registers
 # the tree builder places a leaf buffer at its branch point, which lay up to 40 um from the registers that it
 # drives: a collector leaf's 14 clock pins in the top's spine had 74 ps of slew at TT after routing, and an engine
-# leaf 26 um from the far end of its 15 registers 78 ps. Each leaf that drives registers alone goes to the middle
-# of its registers, and legalization places it nearby.
+# leaf 26 um from the far end of its 15 registers 78 ps. Each leaf that drives registers alone, beside the tree's
+# dummy load cells (clkload*), which stay where they are, goes to the middle of its registers, and legalization
+# places it nearby. A leaf with a dummy load was passed over until engine run e4.
 set moved 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -16,7 +17,7 @@ foreach net [$block getNets] {
     set ys {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
-            if {$iterm eq $driver} {
+            if {$iterm eq $driver || [string match clkload* [[$iterm getInst] getName]]} {
                 continue
             }
             if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
