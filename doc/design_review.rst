@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and again later from the plan alone. Each row is a case that was worked through the plan and failed, with the fix that the specification now carries and the test or run that shows it. Rows DR-1 to DR-17 come from the first review, rows R2-1 to R2-5 from the second, rows R3-1 to R3-7 from a review of the specification's departures from the plan (match extension, own reads, whole-group tokens, WAYS and the decoder's copy reads), and rows R4-1 to R4-8 from the misses of the first whole sign-off runs (engine run e2, top run t5). No requirement was eased by any fix.
+The plan was reviewed against the requirements before design work began, and again later from the plan alone. Each row is a case that was worked through the plan and failed, with the fix that the specification now carries and the test or run that shows it. Rows DR-1 to DR-17 come from the first review, rows R2-1 to R2-5 from the second, rows R3-1 to R3-7 from a review of the specification's departures from the plan (match extension, own reads, whole-group tokens, WAYS and the decoder's copy reads), rows R4-1 to R4-8 from the misses of the first whole sign-off runs (engine run e2, top run t5), and rows R4-9 to R4-12 from the rebuild of both levels (engine run e4, top run t8). No requirement was eased by any fix.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,23 @@ The plan was reviewed against the requirements before design work began, and aga
      - medium
      - The engine is rebuilt by make at a pinned eight threads from a clean build of its stages; see the run record for what the top's run took from the scripts.
      - runs/closure.rst
+   * - R4-9
+     - The stage scripts took their thread count from THREADS, which make did not export, so every stage ran at four threads while the Makefile pinned eight.
+     - low
+     - make exports THREADS and a stage without it stops (flow/setup.tcl).
+     - engine run e4 and top run t8 (runs/rebuild.rst)
+   * - R4-10
+     - The ECO routes every net again from fresh guides, and a 117-load enable net of the engine went from 260 ps at its far loads to 347 to 406 ps, past the 320 ps limit, where no Vt swap helps.
+     - medium
+     - Ahead of the reroute, nets of more than 40 loads that read over 60% of the limit are split into strips of at most 30 loads, each behind its own buffer (flow/load_split.tcl), and nets within 40% of the limit are repaired; a plain limit of 32 loads a net strung slow fanout buffers on the decoder's paths and is not used.
+     - signoff's electrical check on engine run e4
+   * - R4-11
+     - An engine output left by placement behind a BUFx2 (ctl_idle) was taken for port-buffered; its 16 fF of top wire made flat timing and the engine's fast view part by 8.7 ps at its load, where every output behind a BUFx4 agreed within 1 ps.
+     - medium
+     - A buffer weaker than the port buffer that alone drives an output is sized up to it (flow/port_buffers.tcl).
+     - the view-against-flat comparison of make flat-timing (runs/rebuild.rst)
+   * - R4-12
+     - The leaves of a clock gate's H-tree held registers over boxes of up to 63 um of half perimeter, and the leaf moves passed over leaves with a dummy load: 75 ps of clock slew at TT against 60 ps behind them. Moving such leaves in the ECO, after its extraction, cost 7.5 ps of hold.
+     - medium
+     - The tree stage splits a leaf wider than 30 um in two, again until no part is wider, and moves every leaf to its registers, dummy loads or not (flow/leaf_split.tcl, flow/leaf_moves.tcl); the ECO moves no leaf.
+     - signoff's clocks check on engine run e4 (failing) and on trial e5 (runs/rebuild.rst)

@@ -1,0 +1,65 @@
+Rebuild from an empty build folder (runs e4 and t8)
+===================================================
+
+This pass rebuilt both levels by make from an empty build folder on a new machine, with every fix of the closure pass in the scripts: a tie cell for each constant pin, leaf buffers moved to their registers at both levels, a register on a clock trunk net moved onto a leaf, M6 pins of even length, and the top's ECO with more hold margin ahead of its reroute. The runs named here are engine run e4 and top run t8; top run t7 was a trial of the top's stages against engine run e3's committed views, in a folder of its own.
+
+Thread count
+------------
+
+The Makefile pins eight threads, but make did not export THREADS, and the stage scripts fell back to four: every earlier run's stages ran at four threads. make now exports it, and a stage that finds no THREADS stops (commit 2fb1967). Engine run e4 took 33 minutes from synthesis to the routed database at eight threads.
+
+Engine run e4
+-------------
+
+make signoff-engine from an empty build folder, in a checkout of its own: synthesis to detailed routing at commit 2fb1967 (the scripts of those stages are the same at bb052f9), the ECO four times as its script changed (19befac, 8a2d953, 185c776, bb052f9), and the stages after it again each time. make at bb052f9 finds every engine result up to date.
+
+.. list-table:: Engine run e4 by stage (flow's own timing at SS and FF, placement or global-route parasitics before routing)
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 31,461 cells (31,452 in e3)
+   * - placement
+     - 256 tie cells, one for each constant pin of the hash banks' write masks (e3 had one tie cell for all 256)
+   * - tree
+     - 3 leaf buffers moved to the middle of their registers; hold -44.8 ps before repair, 2,424 cells added in repair (59 on paths to macro inputs); setup +36.2 ps, hold +14.0 ps
+   * - global route
+     - no overflow; setup -4.9 ps before repair, +11.3 ps after it, hold +8.7 ps
+   * - detailed route
+     - clean; setup +9.7 ps and hold +3.0 ps on the first extraction
+   * - ECO, first run (19befac)
+     - 163 port buffers, 56 hold buffers, every net routed again (clean); on the last extraction 62 pins over the 320 ps slew limit, all loads of one enable net (below)
+   * - ECO, second run (8a2d953)
+     - nets over 32 loads split and a 40% slew margin: 513 buffers in 334 nets; the slew misses went, but chains of BUFx2 fanout buffers on the decoder's paths cost 66.7 ps of setup (-66.7 ps at u_decoder.u_parser.words[114])
+   * - ECO, third run (185c776)
+     - 40% slew margin alone (177 buffers in 117 nets): setup +31.8 ps, but the enable net kept 94 loads and read 347 ps at 30 of them
+   * - ECO, fourth run (bb052f9)
+     - 42 nets of more than 40 loads split into strips of at most 30 (124 buffers) and the 40% slew margin (120 buffers in 76 nets): no slew miss, setup +24.3 ps (core_clk), hold +3.6 ps after 4 Vt swaps, routing clean
+
+   * - whole signoff run on the fourth ECO (``--record``, 11 minutes at -j 8)
+     - SIGNOFF FAIL, 27 checks pass: slack in all 72 items (setup +23.7 ps, hold +3.6 ps), DRC, LVS, IR drop, routing, electrical (no slew miss: the tie cells and the load splits hold), gatesim, mutants; clocks failed at TT on 13 of 4,882 clock pins, 75.4 ps behind clkbuf_3_6_0__26504_, and electrical and record failed only on pending rows that no longer match a miss
+   * - ECO, fifth run (43e6897)
+     - 20 leaf buffers moved to the middle of their registers ahead of the repairs, and ctl_idle's BUFx2 sized up to the port buffer; routing clean, no slew miss
+   * - whole signoff run on the fifth ECO (``--record``, 10 minutes), the engine of top run t8
+     - SIGNOFF FAIL, 26 checks pass: setup +28.9 ps, DRC, LVS, IR drop, routing, electrical apart from its stale pending row, gatesim, mutants (26 of 30, 18 of 20), power 82.3 mW. Failed: slack, hold -7.5 ps at FF on 15 of 11,086 endpoints (scan shift in u_compress.u_hash); clocks, 69.4 ps at TT on 7 pins behind clkbuf_3_1_0__26504_; record, on its stale pending row
+
+The enable net: u_control.input_pointer[1] drives 117 NAND2 gates of the entry-size compare through one BUFx24 over about 15 x 20 um. On the first extraction its far loads read 210 ps (rise) and 260 ps at worst; after the ECO's reroute, which routes every net again from fresh guides, they read 406 ps in the first run and 347 ps in the third, mostly on M2 and M3. A Vt swap can't mend a wire, and repair_design, run on the first extraction, left 94 loads on the net, since the nets that it changes have no parasitics until the next extraction. flow/load_split.tcl, sourced by the ECO before its repairs, cuts each such net into strips of loads along the longer side of their box, each strip behind a BUFx8 at its middle.
+
+The clock slew, first pass: the tree stage moves a leaf buffer to the middle of its registers only when it drives registers alone, and the tree builder hangs a dummy load cell (clkload*) on many leaves of the gated subtrees. clkbuf_3_6_0__26504_, a leaf of the clock gate _26504_, kept its place 16 um beside the box of its 14 registers, and the ECO's supply moves took it 4.7 um further onto a strap; the same buffer was behind e3's 77.8 ps. The ECO now moves such leaves, dummy loads left where they are, before its supply moves. The tree stage's own step has the same gap; it is left as it is in this pass, since a change there would send both levels back to their trees.
+
+The clock slew, second pass: moving the leaves did not close it. The leaves of the gate _26504_'s H-tree hold 6 to 14 registers over boxes of up to 28 x 37 um (63 um of half perimeter, against at most 37 um elsewhere), so that no place of the buffer serves them all: clkbuf_3_1_0__26504_, moved 15.4 um to the middle of its 9 registers, still left 7 clock pins at 69.4 ps. The moves also cost hold: the ECO repaired hold on the clock wires as extracted before the moves, and 15 scan-shift endpoints under the neighbouring gate _26484_, four of whose leaves had moved, missed by up to 7.5 ps, where the fourth ECO had met hold at +3.6 ps. The fix goes to the tree stage (227e114): a leaf whose registers span more than 30 um of half perimeter is split in two along the longer side of their box, the far half behind a copy of the leaf buffer fed from the same net, and split again until no part is wider; the leaf moves no longer pass over a leaf with a dummy load; and the ECO no longer moves leaves. ``-sink_clustering_max_diameter 20`` on the tree builder, tried on e4's placement, left the gated H-trees as they were (63 um). Trial e5, below, runs the new tree stage on e4's placement.
+
+ctl_idle: in flat timing of e4's netlist (fourth ECO) with top trial t7's extracted netlist, every engine output agreed with the engine's views within 1 ps at its load in the top except ctl_idle, 8.7 ps (u_engine1) and 2.1 to 3.2 ps (the others) at FF and up to 5.2 ps at SS, the views reading worse than flat in both. ctl_idle alone was driven by a BUFx2 left by placement, which the port-buffer step took for a port buffer; it drove 16 fF of the top's wire to one AND2 with 94 ps of slew at the load, where the view's table model of that weak driver and flat timing's cell and wire part ways. The port-buffer step now sizes such a buffer up to the port buffer, BUFx4.
+
+ECO timing figure: the ECO session's summary line reads setup -1,336.8 ps over every path group with both corners loaded, while its core_clk paths read +24.3 ps; a session of the SS corner alone on the first run's ECO database read +2.8 ps. Sign-off is the judge of slack, below.
+
+.. image:: rebuild/final_e4.png
+   :width: 300
+
+Top trial t7
+------------
+
+Stages of the top from synthesis to the ECO, against engine run e3's committed views, at six threads beside engine run e4, to try the top's new steps before the engine was ready. The tree stage found no register on a trunk net (the step moved none), and moved 7 leaf buffers, one by 37.5 um. Global routing left no overflow; setup was -208.4 ps before repair (a 480 ps wire on scan_out[56]'s path, which repair_design buffers by length) and +0.1 ps after it, hold +5.3 ps. The ECO with 16 ps of hold margin ended at setup +8.3 ps and hold +3.2 ps on its last extraction. The trial's ECO scripts were edited while it ran, and the openroad session read the edited file as it went on: it stopped at its end on a broken line. Its figures are a trial's only; no database of it is used.
+
+The trial's extracted netlist also served the comparison of the views with flat timing before the top was routed against e4 (below).
