@@ -19,3 +19,5 @@ set place_density 0.55
 # 10 ps ended at -2.5 ps at FF after that reroute and the Vt swaps, a move of 12.5 ps; the margin covers that and
 # leaves the 3 ps that the swaps on the last extraction keep.
 set eco_hold_margin 16
+# at that margin the repair of top run t8 stopped at 2% of the cells (620 buffers, RSZ-0060)
+set eco_hold_buffer_percent 5
