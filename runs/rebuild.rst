@@ -63,3 +63,53 @@ Top trial t7
 Stages of the top from synthesis to the ECO, against engine run e3's committed views, at six threads beside engine run e4, to try the top's new steps before the engine was ready. The tree stage found no register on a trunk net (the step moved none), and moved 7 leaf buffers, one by 37.5 um. Global routing left no overflow; setup was -208.4 ps before repair (a 480 ps wire on scan_out[56]'s path, which repair_design buffers by length) and +0.1 ps after it, hold +5.3 ps. The ECO with 16 ps of hold margin ended at setup +8.3 ps and hold +3.2 ps on its last extraction. The trial's ECO scripts were edited while it ran, and the openroad session read the edited file as it went on: it stopped at its end on a broken line. Its figures are a trial's only; no database of it is used.
 
 The trial's extracted netlist also served the comparison of the views with flat timing before the top was routed against e4 (below).
+
+Engine trial e5
+---------------
+
+The tree stage of 227e114 (leaf split, leaf moves over dummy loads, no leaf moves in the ECO) on e4's placement, in a folder of its own at six threads, through the ECO and the final stage; then ``signoff run signoff/cce_engine.toml --only electrical,slack,clocks -D results=<trial folder>``. The leaf split added 13 buffers, and no leaf's registers span more than 30 um of half perimeter (63 um before); the leaf moves moved 26 leaves (3 in e4).
+
+.. list-table:: Engine e4 (fifth ECO) against trial e5, signoff
+   :header-rows: 1
+
+   * - figure
+     - e4
+     - e5
+   * - setup at SS, every mode
+     - +28.9 ps
+     - +26.3 ps
+   * - hold at FF, every mode
+     - -7.5 ps on 15 endpoints
+     - +3.3 ps
+   * - clock slew at TT
+     - 69.4 ps on 7 pins
+     - within 60 ps (clocks passes)
+   * - electrical
+     - pass
+     - pass
+   * - clock skew, port skew
+     - 84.9 ps, 35.1 ps
+     - 75.5 ps, 43.1 ps
+
+In e5 the three checks pass on every item and fail only on e4's pending rows, which no longer match a miss. e5 is a trial: the top of this pass was placed and routed against e4, and e5's other checks were not run.
+
+Top run t8
+----------
+
+make in the checkout of the engine's run: synthesis, floorplan and grid at 8a2d953, placement to detailed routing against engine run e4's fifth ECO at efd34c0. The ECO stage stopped there on RSZ-0060: with 16 ps of hold margin the repair reached its cap of 2% of the cells (620 buffers). The ECO then ran by hand at 3c70874 (no leaf moves, a cap of 5% for the top), and make at efd34c0 built the final database, views, GDS and hand-off views from it, with scripts for those stages equal to 3c70874's.
+
+.. list-table:: Top run t8 by stage (flow's own timing at SS and FF)
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement
+     - 46 TIEHI and 9 TIELO cells, one for each constant pin
+   * - tree
+     - 5 leaf buffers moved to their registers and no register left on a trunk net; engine pins at 188.4 ps at SS after 2 balance buffers, 269.8 ps ahead of the registers' mean; hold -49.8 ps before repair, 6,428 cells added; setup +63.0 ps, hold +12.7 ps
+   * - global route
+     - no overflow; setup -326.0 ps before repair (long nets, buffered by length), +18.3 ps after, hold +5.1 ps
+   * - detailed route
+     - clean; setup +26.9 ps and hold -1.9 ps on the first extraction
+   * - ECO (3c70874)
+     - 174 clock cells moved onto straps, 23 nets split (65 buffers), 122 buffers from the slew margin, 1,106 hold buffers at 16 ps of margin, every net routed again (clean); on the last extraction hold -10.0 ps at FF, 2 Vt swaps, and 31 paths through engine outputs with nothing to swap
