@@ -208,10 +208,10 @@ The plan was reviewed against the requirements before design work began, and aga
      - Ahead of the reroute, nets of more than 40 loads that read over 60% of the limit are split into strips of at most 30 loads, each behind its own buffer (flow/load_split.tcl), and nets within 40% of the limit are repaired; a plain limit of 32 loads a net strung slow fanout buffers on the decoder's paths and is not used.
      - signoff's electrical check on engine run e4
    * - R4-11
-     - An engine output left by placement behind a BUFx2 (ctl_idle) was taken for port-buffered; its 16 fF of top wire made flat timing and the engine's fast view part by 8.7 ps at its load, where every output behind a BUFx4 agreed within 1 ps.
+     - An engine output left by placement behind a BUFx2 41 um from its pin (ctl_idle) was taken for port-buffered. Through the engine's views the top read its load up to 8.7 ps apart from flat timing; with the buffer sized up to BUFx4 alone, still 6.1 ps at FF and 4.9 ps at SS, where every output behind a buffer at its pin agreed within 1.6 ps.
      - medium
-     - A buffer weaker than the port buffer that alone drives an output is sized up to it (flow/port_buffers.tcl).
-     - the view-against-flat comparison of make flat-timing (runs/rebuild.rst)
+     - A buffer that alone drives an output is sized up to the port buffer where weaker and moved to the pin (flow/port_buffers.tcl). The move is not yet in a routed engine.
+     - the view-against-flat comparison of make flat-timing on e4 and t8 (runs/rebuild.rst), failing on ctl_idle
    * - R4-12
      - The leaves of a clock gate's H-tree held registers over boxes of up to 63 um of half perimeter, and the leaf moves passed over leaves with a dummy load: 75 ps of clock slew at TT against 60 ps behind them. Moving such leaves in the ECO, after its extraction, cost 7.5 ps of hold.
      - medium

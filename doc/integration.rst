@@ -3,7 +3,7 @@ Integration notes
 
 magelang-cce is delivered as one hard block, cce_top, which contains four placements of the hardened partition cce_engine. Its ports, registers and their rules are given in the interface document.
 
-The figures here come from engine run e2 and top run t5, the last complete runs of the two levels, and each names its run. They are the figures of the hand-off files written from those runs, and a later run changes them together with the files.
+The figures here come from engine run e2 and top run t5, and each names its run. The hand-off files in handoff/ have since been written again from engine run e4 and top run t8, the rebuild of both levels by make, and the figures below have not all been brought up to date from them: the outline, the pins and the bump sites are the same, and the rebuild's own figures (drop, clock arrivals at the engine pins, slack, hold buffers) are in the run record of the rebuild and in handoff/cce_top_budgets.txt.
 
 Outline and pins
 ----------------
@@ -255,10 +255,10 @@ The pin-order check (make check-pin-order, one of the own checks of make signoff
 Known limits
 ------------
 
-The block is not signed off. The views are those of the best routed databases, and these checks of signoff were open on them:
+The block is not signed off. The views are those of engine run e4 and top run t8, and these checks of signoff were open on them:
 
-- The top's static drop is 3.51% (VDD) and 3.47% (VSS) against its 2% share at the engines (t5). The engines' current enters the top's grid along the middle of their M6 supply pins, and the top's M7 straps pass that line too far off.
-- DRC: 45 V1 pairs closer than 30 nm corner to corner in the engine (e2), and 130 of them and 8 M6 spacing markers at four east pins in the top (t5). The router does not know either rule.
-- LVS of the top: one spine net runs in the margin that the engine's abstract left open along its edges, and is reported as a short into u_engine1 (t5).
-- Through the engine's timing views, hold at the engines' outputs reads about 14 ps better than flat timing of both netlists (t3). The top's hold repair keeps 15 ps there, and flat timing passes in every mode at SS and FF on the final netlists of e2 and t5.
+- The engine misses hold at FF by 7.5 ps on 15 scan-shift endpoints and clock slew at TT on 7 clock pins (69.4 ps against 60 ps), behind the wide leaves of one clock gate's tree (e4). The tree stage's leaf split passes both on e4's placement (trial e5), but that engine is not in the block.
+- The top misses hold at FF by 10.0 ps on 55 scan-shift endpoints (t8). The ECO repaired them to a 16 ps margin and then routed every net again, the clock nets too.
+- drc and the mutants were not run on t8. The top of run t6, with the same grid, abstract, pins and via rules, was clean in all 130 sampled windows.
+- Through the engine's views the top reads every engine output within 1.6 ps of flat timing except ctl_idle, 6.1 ps at FF and 4.9 ps at SS with the views reading worse (e4 and t8). Its buffer stands 41 um from the pin inside the engine; the port-buffer step now moves it to the pin, in a later engine run.
 - The register files have a typical view only, so every timing figure through a macro is an estimate under a 10% derate.

@@ -66,7 +66,7 @@ if {$structural} {
         set before [expr {[dict exists $masters $name] ? [dict get $masters $name] : ""}]
         set now [[$inst getMaster] getName]
         if {$before ne "" && [regsub {_(L|R|SL)$} $before {}] eq [regsub {_(L|R|SL)$} $now {}]
-                && $name ni $::supply_moved} {
+                && $name ni $::supply_moved && $name ni $::port_moved} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
             }
@@ -85,34 +85,13 @@ if {$structural} {
 
 # rerouting
 # incremental global routing left guides that missed pins on a reloaded database, so every signal net is routed
-# again from fresh guides. Clock nets keep their wires unless a cell on them changed, since rerouting them moves
-# the clock arrivals that the hold repair counted on: in top run t8, hold went from its 16 ps margin to -10 ps.
+# again from fresh guides.
 if {[llength $changed]} {
-    set touched {}
-    foreach inst $changed {
-        dict set touched [$inst getName] 1
-    }
-    set kept 0
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
-        if {[$net getSigType] eq "CLOCK"} {
-            set moved 0
-            foreach iterm [$net getITerms] {
-                if {[dict exists $touched [[$iterm getInst] getName]]} {
-                    set moved 1
-                    break
-                }
-            }
-            if {!$moved} {
-                incr kept
-                continue
-            }
-        }
-        odb::dbWire_destroy [$net getWire]
     }
-    puts "eco: $kept clock nets keep their wires"
     file delete $build/eco_congestion.rpt
     set_global_routing_layer_adjustment $signal_layers 0.25
     global_route -congestion_iterations 30 -congestion_report_file $build/eco_congestion.rpt -allow_congestion

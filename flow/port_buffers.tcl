@@ -6,6 +6,7 @@ proc is_buffer {inst} {
 }
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set buffered 0
+set ::port_moved {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$bterm getName] in {core_clk mgmt_clk}} {
@@ -18,13 +19,22 @@ foreach bterm [$block getBTerms] {
             continue
         }
     } elseif {$driver ne "NULL" && [is_buffer [$driver getInst]] && [llength $loads] == 0} {
-        # a buffer alone already drives the port. One weaker than the port buffer is sized up to it: ctl_idle left
-        # placement behind a BUFx2 that drove 16 fF of the top's wire, and flat timing read its load 8.7 ps later
-        # than the engine's fast view did, where every output behind a BUFx4 agreed within 1 ps.
+        # a buffer alone already drives the port. It is sized up to the port buffer where weaker and moved to the
+        # pin: ctl_idle left placement behind a BUFx2 41 um from its pin, and through the engine's views the top
+        # read its load up to 8.7 ps apart from flat timing, sized up alone still 6.1 ps, where every output
+        # behind a buffer at its pin agreed within 1.6 ps (engine run e4, top run t8).
         set inst [$driver getInst]
         if {[regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> drive] && $drive < 4} {
             $inst swapMaster $port_master
             puts "port buffers: [$inst getName] at [$bterm getName] sized up to [$port_master getName]"
+            incr buffered
+        }
+        set pin [$bterm getBBox]
+        lassign [$inst getLocation] x y
+        if {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter]) > 2 * [$block getDefUnits]} {
+            $inst setLocation [$pin xCenter] [$pin yCenter]
+            lappend ::port_moved [$inst getName]
+            puts "port buffers: [$inst getName] moved to [$bterm getName]"
             incr buffered
         }
         continue

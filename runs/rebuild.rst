@@ -50,7 +50,7 @@ The clock slew, first pass: the tree stage moves a leaf buffer to the middle of 
 
 The clock slew, second pass: moving the leaves did not close it. The leaves of the gate _26504_'s H-tree hold 6 to 14 registers over boxes of up to 28 x 37 um (63 um of half perimeter, against at most 37 um elsewhere), so that no place of the buffer serves them all: clkbuf_3_1_0__26504_, moved 15.4 um to the middle of its 9 registers, still left 7 clock pins at 69.4 ps. The moves also cost hold: the ECO repaired hold on the clock wires as extracted before the moves, and 15 scan-shift endpoints under the neighbouring gate _26484_, four of whose leaves had moved, missed by up to 7.5 ps, where the fourth ECO had met hold at +3.6 ps. The fix goes to the tree stage (227e114): a leaf whose registers span more than 30 um of half perimeter is split in two along the longer side of their box, the far half behind a copy of the leaf buffer fed from the same net, and split again until no part is wider; the leaf moves no longer pass over a leaf with a dummy load; and the ECO no longer moves leaves. ``-sink_clustering_max_diameter 20`` on the tree builder, tried on e4's placement, left the gated H-trees as they were (63 um). Trial e5, below, runs the new tree stage on e4's placement.
 
-ctl_idle: in flat timing of e4's netlist (fourth ECO) with top trial t7's extracted netlist, every engine output agreed with the engine's views within 1 ps at its load in the top except ctl_idle, 8.7 ps (u_engine1) and 2.1 to 3.2 ps (the others) at FF and up to 5.2 ps at SS, the views reading worse than flat in both. ctl_idle alone was driven by a BUFx2 left by placement, which the port-buffer step took for a port buffer; it drove 16 fF of the top's wire to one AND2 with 94 ps of slew at the load, where the view's table model of that weak driver and flat timing's cell and wire part ways. The port-buffer step now sizes such a buffer up to the port buffer, BUFx4.
+ctl_idle: in flat timing of e4's netlist (fourth ECO) with top trial t7's extracted netlist, every engine output agreed with the engine's views within 1 ps at its load in the top except ctl_idle, 8.7 ps (u_engine1) and 2.1 to 3.2 ps (the others) at FF and up to 5.2 ps at SS, the views reading worse than flat in both. ctl_idle alone was driven by a BUFx2 left by placement, which the port-buffer step took for a port buffer; it drove 16 fF of the top's wire to one AND2 with 94 ps of slew at the load, where the view's table model of that weak driver and flat timing's cell and wire part ways. The port-buffer step sized such a buffer up to the port buffer, BUFx4, in e4's fifth ECO. That did not close it: make flat-timing on e4 and t8 still reads ctl_idle 6.1 ps apart at FF (u_engine0) and 4.9 ps at SS, and every other output within 1.6 ps. The buffer stands 41 um from its pin (y 38.6 against 79.6 um), and the fast view gives the pin 3.32 fF of capacitance against 0.08 fF at outputs whose port buffer stands at the pin, so the difference lies in the engine's own wire between buffer and pin. The step now also moves such a buffer to its pin (flow/port_buffers.tcl, tried on e4's routed database, not yet in a routed engine). At SS, five scan_in inputs also read up to 3.7 ps apart, the view the more optimistic, on paths with over 1.1 ns of setup slack.
 
 ECO timing figure: the ECO session's summary line reads setup -1,336.8 ps over every path group with both corners loaded, while its core_clk paths read +24.3 ps; a session of the SS corner alone on the first run's ECO database read +2.8 ps. Sign-off is the judge of slack, below.
 
@@ -113,3 +113,69 @@ make in the checkout of the engine's run: synthesis, floorplan and grid at 8a2d9
      - clean; setup +26.9 ps and hold -1.9 ps on the first extraction
    * - ECO (3c70874)
      - 174 clock cells moved onto straps, 23 nets split (65 buffers), 122 buffers from the slew margin, 1,106 hold buffers at 16 ps of margin, every net routed again (clean); on the last extraction hold -10.0 ps at FF, 2 Vt swaps, and 31 paths through engine outputs with nothing to swap
+
+Sign-off of t8: ``signoff run signoff/cce_top.toml --record --only`` every check but drc and mutants, left out for time (8 minutes at -j 8). The run read e4's whole run for its levels check.
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed
+   OPEN  slack        64 of 72 items passed
+         fail hold/func/FF: -0.010043 ns (at least 0), g_pair[0].egress_control[15]$_SDFF_PP0_/QN to g_pair[0].egress_data[23]$_DFF_P_/SI; 55 of 10483 endpoints miss
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  clocks       32 of 33 items passed
+         fail pending/slew/*: nothing fails under the pending row cce_top:clocks:slew/*: remove the row
+   OPEN  levels       0 of 1 items passed
+   FAIL  record       0 of 1 items passed
+         fail pending/synth_cells: nothing fails under the pending row cce_top:record:synth_cells: remove the row
+
+Every other check that ran passed: rebuilt (12 of 12 against the views committed from t8), placement, grid, routing, parasitics, corners, crossings, macros, power (340.6 mW), bench, coverage (99.9% of lines, 99.5% of branches), equivalence, constraints and exceptions. Setup is +36.2 ps at SS in every mode, IR drop 1.31% (9.1 mV, VSS), clock slew at TT within 60 ps at every pin (t6's register on a trunk net is gone), and the east pins no longer reach past the die (make check-physical passes at both levels). The two failing items of clocks and record are t6's pending rows, which no longer match a miss and have been taken out.
+
+Hold buffers by what they serve (make hold-buffers on the final databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - in all
+     - scan shift
+     - macro inputs
+     - other
+   * - cce_engine, e4
+     - 2,474
+     - 551
+     - 59
+     - 1,864
+   * - cce_top, t8
+     - 7,595
+     - 5,373
+     - 7
+     - 2,215
+
+Utilization of the engine: 52.8% as sized in the outline fixed at RTL freeze, 57.9% in e4's final database (make check-physical).
+
+Clock at the partition ports in t8 (handoff/cce_top_budgets.txt, the hand-off session's own extraction, func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, over the four placements
+     - SS
+     - FF
+   * - core_clk arrival at the engine's pin
+     - 167.5 to 172.9 ps
+     - 109.1 to 114.4 ps
+   * - facing top registers' mean against the engine's budget reference
+     - +4.3 to +21.7 ps
+     - +10.6 to +18.8 ps
+   * - worst slack into and out of an engine
+     - setup 104.7 and 40.9 ps
+     - hold 77.6 and -4.2 ps
+
+Worst paths by mode: setup at SS is +36.2 ps in func and bist, limited by the collector's pack logic behind the register tree's branches, and 3.4 ns or more in the scan modes; hold at FF is -10.0 ps in every mode, on scan-shift hops into the egress and collector chains (g_pair[0].egress_control[15] to g_pair[0].egress_data[23] the worst), which the ECO's reroute moved after its repair.
+
+Top ECO trial t8b
+-----------------
+
+t8's hold after the ECO fell from the repair's 16 ps margin to -10.0 ps once every net, the clock nets too, had been routed again, with 174 clock cells moved onto straps before the repair. A copy of the ECO that kept the wires of the 671 clock nets whose cells had not changed ran on a copy of t8's routed database: its detailed route found four clock nets (mgmt_clk among them) whose kept wires and fresh guides missed pins, and the router stopped with a segmentation fault. That change is not kept. The hold drift of the top's ECO stays open; repairing hold again on the last extraction needs a second routing round of its own.

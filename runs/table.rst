@@ -126,3 +126,35 @@ Slack is the worst at SS for setup and at FF for hold, in ns, over the four mode
      - 0
      - 0 (router); 0 (DRC deck, 130 windows)
      - 56,326 (cells and macros, final)
+   * - :doc:`rebuild` (e4)
+     - engine final, whole signoff (make, from an empty build folder)
+     - +0.0289 (every mode, extracted)
+     - 0
+     - -0.0075 (signoff, 15 endpoints)
+     - 0
+     - 0 (router); 0 (DRC deck, 36 windows)
+     - 4,769 (cells, final)
+   * - :doc:`rebuild` (e5, trial)
+     - engine final from e4's placement, signoff electrical, slack and clocks
+     - +0.0263 (every mode, extracted)
+     - 0
+     - +0.0033
+     - 0
+     - 0 (router); DRC not run
+     - not measured
+   * - :doc:`rebuild` (t7, trial)
+     - top ECO against e3's committed views
+     - +0.0083 (flow, extracted)
+     - 0
+     - +0.0032 (flow)
+     - 0
+     - 0 (router)
+     - 56,482 (global route)
+   * - :doc:`rebuild` (t8)
+     - top final, signoff without drc and mutants (make, from an empty build folder)
+     - +0.0362 (every mode, extracted); flat +0.0362
+     - 0
+     - -0.0100 (signoff, 55 endpoints); flat -0.0100
+     - 0
+     - 0 (router); DRC not run
+     - 3,898 (cells, final)

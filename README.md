@@ -2,9 +2,9 @@
 
 magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MHz. It moves 4 KiB chunks from a 128-bit source stream to a 128-bit destination stream and compresses each chunk on copy or decompresses it on fill, at up to 16 bytes a cycle. It is built from one hardened engine partition (cce_engine, nine 128x64 register files), placed four times in two mirrored pairs beside a vertical spine, and a top (cce_top) that holds the distributor, the collector, the offset table, the register port on its own clock and the BIST sequencer. The specification is in doc/ (doc/specification.rst, doc/interface.rst, doc/design_review.rst, doc/integration.rst).
 
-![Final top: four engine partitions beside the spine](runs/closure/final_t6.png)
+![Final top: four engine partitions beside the spine](runs/rebuild/final_t8.png)
 
-**The design is not signed off.** Both levels are routed, filled and streamed to GDS, and each has had a whole `signoff run` in every mode and corner. The latest engine, run e3, was built by make; its whole run ends SIGNOFF FAIL with 26 checks passing: timing, DRC (V1.S.3 now clean), LVS, IR drop, routing and the mutants pass, and one tie net's slew and the clock slew behind one leaf buffer fail, with their fixes in the scripts but not yet run. The top's run t6, with a new power grid, a closed abstract and the new pin shapes, ends SIGNOFF FAIL with 26 checks passing: DRC, LVS, IR drop (1.31%), electrical, routing and the mutants pass, and hold at FF (-2.5 ps on 51 scan-input paths) and one clock pin's slew fail (runs/closure.rst). Every miss is listed with its figure and cause in signoff/pending and in the run records.
+**The design is not signed off.** Both levels were rebuilt by make from an empty build folder on a new machine, at the pinned eight threads (engine run e4, top run t8, runs/rebuild.rst). Engine run e4's whole run ends SIGNOFF FAIL with 26 checks passing: setup +28.9 ps, DRC, LVS, IR drop (0.95%), electrical (the tie and slew fixes hold), routing, gatesim and the mutants pass, and hold at FF (-7.5 ps on 15 scan-shift endpoints, after leaf moves in its ECO) and the clock slew behind one clock gate's wide leaves (69.4 ps at TT against 60 ps) fail. The tree-stage fix for both, which splits wide leaves (227e114), ran in trial e5 on e4's placement: there electrical, slack (setup +26.3 ps, hold +3.3 ps) and clocks pass, but the top was already built against e4, so e5 is not the engine of the block. Top run t8, built against e4, passed every check of its run but one: electrical, LVS, IR drop (1.31%), clock slew, routing, gatesim and coverage pass, setup is +36.2 ps, and hold at FF misses by 10.0 ps on 55 scan-shift endpoints after the ECO's reroute, with levels open on the engine. That run left out drc and mutants for time. Every miss is listed with its figure and cause in signoff/pending and in the run records.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -16,38 +16,38 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | fill-only rate | | 15.57 bytes a cycle | no limit | bench run rates | b68ca17 |
 | compress rate at 2 KiB a chunk, incompressible | about 8 and 5.3 in the plan | 7.59 and 5.20 | near the plan | bench run rates | b68ca17 |
 | memory BIST, all 37 macros | at most 20,000 core cycles | 3,554 on the RTL and on the final netlists | met | bench run bist, `make bist-sim` on the final netlists of e3 and t6 | b68ca17 (bench), 376ef14 (bist-sim) |
-| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim) | met | gatesim in engine whole run e3 and top whole run t6 | 8d37e62 (e3), b13c9c3 (t6) |
-| line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% and 99.6% | met | top whole run t6, engine whole run e3; also in CI | 8d37e62 (e3), b13c9c3 (t6) |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | top whole run t6 | b13c9c3 |
-| mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | engine whole run e3 | 8d37e62 |
-| engine cells at synthesis | about 24,000 estimated (WAYS 2 to 4); plan corrected to 31,452 at WAYS 2 (specification, Size) | 31,452 | over the estimate, as the corrected plan | engine run e3 | dcc1dd6 |
-| top cells at synthesis | about 16,000 estimated; plan corrected to 16,937 | 16,937 | over the estimate, as the corrected plan | top run t6 | dcc1dd6 |
-| engine timing, extracted, every mode | met at SS and FF | setup +17.8 ps, hold +3.8 ps | met | engine whole run e3 (runs/closure/signoff_e3.txt) | 8d37e62 |
-| top timing, extracted, every mode | met at SS and FF | setup +16.4 ps; hold -2.5 ps at FF on 51 of 10,483 endpoints | open (pending) | top whole run t6 (runs/closure/signoff_t6.txt) | b13c9c3 |
-| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | port skew met at both levels; clock slew at TT 77.8 ps on 31 engine pins and 97.9 ps on one top pin | open (pending) | engine whole run e3, top whole run t6 | 8d37e62 (e3), b13c9c3 (t6) |
-| flat timing, both levels, every mode | met at SS and FF | setup +19.0 ps; hold -12.4 ps at FF on 63 scan-input paths | open (pending) | `make flat-timing` on the final netlists of e3 and t6 | b13c9c3 |
+| bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim) | met | gatesim in engine whole run e4 and top run t8 | 43e6897 (e4), efd34c0 and 3c70874 (t8) |
+| line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% and 99.6% | met | top run t8, engine whole run e4; also in CI | 43e6897 (e4), 3c70874 (t8) |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | top whole run t6 (not run on t8; the RTL is the same) | b13c9c3 |
+| mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | engine whole run e4 | 43e6897 |
+| engine cells at synthesis | about 24,000 estimated (WAYS 2 to 4); plan corrected to 31,452 at WAYS 2 (specification, Size) | 31,452 (34,469 placed, with tree, hold, split and port buffers) | over the estimate, as the corrected plan | engine whole run e4 | 43e6897 |
+| top cells at synthesis | about 16,000 estimated; plan corrected to 16,937 | 16,937 (26,907 placed) | over the estimate, as the corrected plan | top run t8 | 3c70874 |
+| engine timing, extracted, every mode | met at SS and FF | setup +28.9 ps; hold -7.5 ps at FF on 15 of 11,086 endpoints (trial e5 with the tree fix: +26.3 ps and +3.3 ps) | open (pending) | engine whole run e4 (runs/rebuild.rst); trial e5 with `--only` | 43e6897 (e4), 227e114 (e5) |
+| top timing, extracted, every mode | met at SS and FF | setup +36.2 ps; hold -10.0 ps at FF on 55 of 10,483 endpoints and -4.5 ps at TT on 4 | open (pending) | top run t8 (runs/rebuild.rst) | 3c70874 |
+| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | port skew met at both levels; clock slew met at the top (t8), 69.4 ps at TT on 7 engine pins (e4; met in trial e5) | open (pending) at the engine | engine whole run e4, top run t8, trial e5 | 43e6897 (e4), 3c70874 (t8), 227e114 (e5) |
+| flat timing, both levels, every mode | met at SS and FF | setup +36.2 ps; hold -10.0 ps at FF on 118 endpoints | open (pending) | `make flat-timing` on the final netlists of e4 and t8 | efd34c0 |
 | scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass | met | `make scan-sim reset-sim bist-sim` on the final netlists of e3 and t6 | 376ef14 |
-| engine routing | clean | 0 violations, no wire above M6 | met | engine whole run e3 | 8d37e62 |
-| top routing | clean, no global-route overflow | no overflow, no wire above M7, 0 violations | met | top run t6 (runs/closure.rst) | 8d37e62 |
-| power, workload | | engine 82.3 mW, top 340.4 mW with the four engines | no limit | engine whole run e3, top whole run t6 | 8d37e62 (e3), b13c9c3 (t6) |
-| static IR drop | 1% engine, 2% top | engine 0.95%; top 1.31% (VSS, at u_engine1) | met | engine whole run e3, top whole run t6 | 8d37e62 (e3), b13c9c3 (t6) |
-| DRC in the sampled windows | clean | clean at both levels (engine 36 windows, top 130) | met | engine whole run e3, top whole run t6 | 8d37e62 (e3), b13c9c3 (t6) |
-| LVS (metal traced to pins) | clean | clean at both levels | met | engine whole run e3, top whole run t6 | 8d37e62 (e3), b13c9c3 (t6) |
-| partition utilization | 52% | 52.8% as sized in the outline fixed at RTL freeze, 57.6% in the final engine | within 1% as sized | `make check-physical` on the final databases of e3 and t6 | b13c9c3 |
-| aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` on the final databases of e3 and t6 | b13c9c3 |
-| channel between the pairs | at most 12 um | 11.38 um | met | `make check-physical` on the final databases of e3 and t6 | b13c9c3 |
-| SLVT share | at most 28% of cells | 7.6% engine, 8.6% top | met | `make check-physical` on the final databases of e3 and t6 | b13c9c3 |
-| scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` on the final netlists of e3 and t6 | b13c9c3 |
+| engine routing | clean | 0 violations, no wire above M6 | met | engine whole run e4 | 43e6897 |
+| top routing | clean, no global-route overflow | no overflow, no wire above M7, 0 violations | met | top run t8 | 3c70874 |
+| power, workload | | engine 82.3 mW, top 340.6 mW with the four engines | no limit | engine whole run e4, top run t8 | 43e6897 (e4), 3c70874 (t8) |
+| static IR drop | 1% engine, 2% top | engine 0.95%; top 1.31% (9.1 mV, VSS) | met | engine whole run e4, top run t8 | 43e6897 (e4), 3c70874 (t8) |
+| DRC in the sampled windows | clean | engine clean in 36 windows (e4); top not run on t8, clean in 130 windows on t6 with the same grid, abstract and via rules | met at the engine; not run on the top of this pass | engine whole run e4, top whole run t6 | 43e6897 (e4), b13c9c3 (t6) |
+| LVS (metal traced to pins) | clean | clean at both levels | met | engine whole run e4, top run t8 | 43e6897 (e4), 3c70874 (t8) |
+| partition utilization | 52% | 52.8% as sized in the outline fixed at RTL freeze, 57.9% in the final engine | within 1% as sized | `make check-physical` on the final databases of e4 and t8 | efd34c0 |
+| aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` on the final databases of e4 and t8 | efd34c0 |
+| channel between the pairs | at most 12 um | 11.38 um | met | `make check-physical` on the final databases of e4 and t8 | efd34c0 |
+| SLVT share | at most 28% of cells | 7.6% engine, 8.1% top | met | `make check-physical` on the final databases of e4 and t8 | efd34c0 |
+| scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` on the final netlists of e4 and t8 | efd34c0 |
 | BIST multiplexers | exactly one 2:1 multiplexer at each macro input, none on read data | 1,296 engine and 104 top inputs, each one AO22 behind its wrapper register; read data clean | met | `make check-bist-mux` on the final netlists of e3 and t6 | b13c9c3 |
 | BIST per macro, netlist | each macro's fault sets its own fail bit alone, within 20,000 cycles | 50 of 50 cases (37 single-cell faults, 8 stuck-at cases, 4 address faults), 3,554 cycles each | met | `make bist-faults` on the final netlists of e3 and t6 | f41434c |
 | scan capture, netlist | every chain captures as on the scan-stage netlist | 24,361 registers in 59 chains over 32 loads, no difference; 144 of 178 clock gates opened by the loads | met | `make scan-capture` on the final netlists of e3 and t6 | f41434c |
-| engine views against flat timing | within 3 ps at every engine port | 1,281 of 1,288 ports; ctl_idle and three other outputs up to 4.3 ps at SS and 6.2 ps at FF | open (pending) | `make flat-timing` on e3 and t6 | b13c9c3 |
-| electrical, engine | slew and capacitance limits | 244 to 254 pins of one tie net over the slew limit | open (pending), fix in the placement stage | engine whole run e3 | 8d37e62 |
+| engine views against flat timing | within 3 ps at every engine port | every output but ctl_idle within 1.6 ps; ctl_idle 6.1 ps at FF and 4.9 ps at SS, five scan_in inputs up to 3.7 ps at SS | open (pending) | `make flat-timing` on e4 and t8 | efd34c0 |
+| electrical, engine | slew and capacitance limits | met: a tie cell for each of the 256 tied multiplexer pins, and no slew miss after the ECO splits wide high-fanout nets | met | engine whole run e4 | 43e6897 |
 | ingress and egress latency | 5 and 6 cycles | 5 and 5, RTL assertions in every bench run | within | `signoff run signoff/cce_top.toml --only design,bench` | b68ca17 |
 
-The commit is the one whose scripts made the figure. Engine run e3 ran every stage and its whole signoff run at 8d37e62; top run t6 ran its stages at 5ec148d to 8d37e62 and its whole signoff run at b13c9c3. Open rows are rows of signoff/pending; all other rows are closed.
+The commit is the one whose scripts made the figure. Engine run e4 ran synthesis to detailed routing at 2fb1967 and its last ECO, final stage, views and whole signoff run at 43e6897; top run t8 ran synthesis to its grid at 8a2d953, placement to detailed routing at efd34c0, its ECO at 3c70874 and its later stages and signoff run at efd34c0, whose scripts for those stages are 3c70874's (runs/rebuild.rst). Rows that name e3 or t6 are from the closure pass at the commits given. Open rows are rows of signoff/pending; all other rows are closed. The scripts at HEAD carry fixes that no finished run of the block has used yet: the tree stage's leaf split (run on the engine in trial e5) and the port buffer moved to its pin, so make at HEAD rebuilds both levels from the engine's tree.
 
-The known misses are in signoff/pending, each with its figure and cause. In engine run e3 the hash banks' tied write masks hang 256 multiplexer inputs on one tie cell (1.12 ns of slew), and one leaf clock buffer stands 26 um from the far end of its registers (77.8 ps of clock slew); the placement stage now gives each constant pin its own tie cell and the tree stage moves leaves to the middle of their registers, which takes a new engine run. In top run t6, hold misses by 2.5 ps at FF on 51 scan-input paths after the ECO's last reroute (12.4 ps flat), one register hangs on a clock trunk net (97.9 ps of clock slew), and the east M6 pins ended 1 nm beyond the die, now mended in the floorplan. The same-word rule of review row R3-5 costs 3.0% of the workload's compressed size on the reference model and is left for after the release. Run t6 is not a database that make rebuilds: its stages ran one by one, its placement and tree against the earlier engine's views. `make signoff` has not yet been run end to end from a clean checkout.
+The known misses are in signoff/pending, each with its figure and cause. Engine run e4 misses hold at FF by 7.5 ps on 15 scan-shift endpoints, after leaf moves in its ECO, and clock slew at TT by 9.4 ps on 7 pins behind one clock gate's wide leaves; trial e5 with the tree stage's leaf split passes both. Top run t8 misses hold at FF by 10.0 ps on 55 scan-shift endpoints after the ECO's reroute, and its run left out drc and mutants. Flat timing agrees with the views within 1.6 ps at every engine output but ctl_idle (6.1 ps), whose buffer stands 41 um from its pin inside the engine. The same-word rule of review row R3-5 costs 3.0% of the workload's compressed size on the reference model and is left for after the release. `make signoff` has not yet ended in SIGNOFF PASS at either level.
 
 ## Building and testing
 
