@@ -15,7 +15,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | sustained rate, 256-chunk workload | at least 15.0 bytes a cycle | 15.35 (whole run 15.18) | met | bench run workload | b68ca17 |
 | fill-only rate | | 15.57 bytes a cycle | no limit | bench run rates | b68ca17 |
 | compress rate at 2 KiB a chunk, incompressible | about 8 and 5.3 in the plan | 7.59 and 5.20 | near the plan | bench run rates | b68ca17 |
-| memory BIST, all 37 macros | at most 20,000 core cycles | 3,554 on the RTL and on the final netlists | met | bench run bist, `make bist-sim` on the final netlists of e3 and t6 | b68ca17 (bench), 376ef14 (bist-sim) |
+| memory BIST, all 37 macros | at most 20,000 core cycles | 3,554 on the RTL and on the final netlists | met | bench run bist, `make bist-sim` on the final netlists of e4 and t8 | b68ca17 (bench), efd34c0 (bist-sim) |
 | bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim) | met | gatesim in engine whole run e4 and top run t8 | 43e6897 (e4), efd34c0 and 3c70874 (t8) |
 | line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% and 99.6% | met | top run t8, engine whole run e4; also in CI | 43e6897 (e4), 3c70874 (t8) |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | top whole run t6 (not run on t8; the RTL is the same) | b13c9c3 |
@@ -26,7 +26,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | top timing, extracted, every mode | met at SS and FF | setup +36.2 ps; hold -10.0 ps at FF on 55 of 10,483 endpoints and -4.5 ps at TT on 4 | open (pending) | top run t8 (runs/rebuild.rst) | 3c70874 |
 | clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | port skew met at both levels; clock slew met at the top (t8), 69.4 ps at TT on 7 engine pins (e4; met in trial e5) | open (pending) at the engine | engine whole run e4, top run t8, trial e5 | 43e6897 (e4), 3c70874 (t8), 227e114 (e5) |
 | flat timing, both levels, every mode | met at SS and FF | setup +36.2 ps; hold -10.0 ps at FF on 118 endpoints | open (pending) | `make flat-timing` on the final netlists of e4 and t8 | efd34c0 |
-| scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass | met | `make scan-sim reset-sim bist-sim` on the final netlists of e3 and t6 | 376ef14 |
+| scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass (37 macros within 3,554 core cycles) | met | `make scan-sim reset-sim bist-sim` on the final netlists of e4 and t8 | efd34c0 |
 | engine routing | clean | 0 violations, no wire above M6 | met | engine whole run e4 | 43e6897 |
 | top routing | clean, no global-route overflow | no overflow, no wire above M7, 0 violations | met | top run t8 | 3c70874 |
 | power, workload | | engine 82.3 mW, top 340.6 mW with the four engines | no limit | engine whole run e4, top run t8 | 43e6897 (e4), 3c70874 (t8) |
@@ -38,7 +38,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | channel between the pairs | at most 12 um | 11.38 um | met | `make check-physical` on the final databases of e4 and t8 | efd34c0 |
 | SLVT share | at most 28% of cells | 7.6% engine, 8.1% top | met | `make check-physical` on the final databases of e4 and t8 | efd34c0 |
 | scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` on the final netlists of e4 and t8 | efd34c0 |
-| BIST multiplexers | exactly one 2:1 multiplexer at each macro input, none on read data | 1,296 engine and 104 top inputs, each one AO22 behind its wrapper register; read data clean | met | `make check-bist-mux` on the final netlists of e3 and t6 | b13c9c3 |
+| BIST multiplexers | exactly one 2:1 multiplexer at each macro input, none on read data | 1,296 engine and 104 top inputs, each one AO22 behind its wrapper register; read data clean | met | `make check-bist-mux` on the final netlists of e4 and t8 | efd34c0 |
 | BIST per macro, netlist | each macro's fault sets its own fail bit alone, within 20,000 cycles | 50 of 50 cases (37 single-cell faults, 8 stuck-at cases, 4 address faults), 3,554 cycles each | met | `make bist-faults` on the final netlists of e3 and t6 | f41434c |
 | scan capture, netlist | every chain captures as on the scan-stage netlist | 24,361 registers in 59 chains over 32 loads, no difference; 144 of 178 clock gates opened by the loads | met | `make scan-capture` on the final netlists of e3 and t6 | f41434c |
 | engine views against flat timing | within 3 ps at every engine port | every output but ctl_idle within 1.6 ps; ctl_idle 6.1 ps at FF and 4.9 ps at SS, five scan_in inputs up to 3.7 ps at SS | open (pending) | `make flat-timing` on e4 and t8 | efd34c0 |
