@@ -4,7 +4,7 @@ magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MH
 
 ![Final top: four engine partitions beside the spine](runs/rebuild/final_t8.png)
 
-**The design is not signed off.** Both levels were rebuilt by make from an empty build folder on a new machine, at the pinned eight threads (engine run e4, top run t8, runs/rebuild.rst). Engine run e4's whole run ends SIGNOFF FAIL with 26 checks passing: setup +28.9 ps, DRC, LVS, IR drop (0.95%), electrical (the tie and slew fixes hold), routing, gatesim and the mutants pass, and hold at FF (-7.5 ps on 15 scan-shift endpoints, after leaf moves in its ECO) and the clock slew behind one clock gate's wide leaves (69.4 ps at TT against 60 ps) fail. The tree-stage fix for both, which splits wide leaves (227e114), ran in trial e5 on e4's placement: there electrical, slack (setup +26.3 ps, hold +3.3 ps) and clocks pass, but the top was already built against e4, so e5 is not the engine of the block. Top run t8, built against e4, passed every check of its run but one: electrical, LVS, IR drop (1.31%), clock slew, routing, gatesim and coverage pass, setup is +36.2 ps, and hold at FF misses by 10.0 ps on 55 scan-shift endpoints after the ECO's reroute, with levels open on the engine. That run left out drc and mutants for time. Every miss is listed with its figure and cause in signoff/pending and in the run records.
+**The design is not signed off.** Both levels were rebuilt by make from an empty build folder on a new machine, at the pinned eight threads (engine run e4, top run t8, runs/rebuild.rst). Engine run e4's whole run ends SIGNOFF FAIL with 26 checks passing: setup +28.9 ps, DRC, LVS, IR drop (0.95%), electrical (the tie and slew fixes hold), routing, gatesim and the mutants pass, and hold at FF (-7.5 ps on 15 scan-shift endpoints, after leaf moves in its ECO) and the clock slew behind one clock gate's wide leaves (69.4 ps at TT against 60 ps) fail. The tree-stage fix for both, which splits wide leaves (227e114), ran in trial e5 on e4's placement: there electrical, slack (setup +26.3 ps, hold +3.3 ps) and clocks pass, but the top was already built against e4, so e5 is not the engine of the block. Top run t8, built against e4, ends SIGNOFF FAIL: electrical, LVS, IR drop (1.31%), clock slew, routing, gatesim and coverage pass and setup is +36.2 ps, while hold at FF misses by 10.0 ps on 55 scan-shift endpoints after the ECO's reroute, levels is open on the engine, and clocks and record failed only on two pending rows of t6 that no longer matched a miss and are now gone. That run left out drc and mutants for time. Every miss is listed with its figure and cause in signoff/pending and in the run records.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
