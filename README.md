@@ -4,7 +4,7 @@ magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MH
 
 ![Final top: four engine partitions beside the spine](runs/rebuild/final_t8.png)
 
-**The design is not signed off.** Both levels were rebuilt by make from an empty build folder on a new machine, at the pinned eight threads (engine run e4, top run t8, runs/rebuild.rst). Engine run e4's whole run ends SIGNOFF FAIL with 26 checks passing: setup +28.9 ps, DRC, LVS, IR drop (0.95%), electrical (the tie and slew fixes hold), routing, gatesim and the mutants pass, and hold at FF (-7.5 ps on 15 scan-shift endpoints, after leaf moves in its ECO) and the clock slew behind one clock gate's wide leaves (69.4 ps at TT against 60 ps) fail. The tree-stage fix for both, which splits wide leaves (227e114), ran in trial e5 on e4's placement: there electrical, slack (setup +26.3 ps, hold +3.3 ps) and clocks pass, but the top was already built against e4, so e5 is not the engine of the block. Top run t8, built against e4, ends SIGNOFF FAIL: electrical, LVS, IR drop (1.31%), clock slew, routing, gatesim and coverage pass and setup is +36.2 ps, while hold at FF misses by 10.0 ps on 55 scan-shift endpoints after the ECO's reroute, levels is open on the engine, and clocks and record failed only on two pending rows of t6 that no longer matched a miss and are now gone. That run left out drc and mutants for time. Every miss is listed with its figure and cause in signoff/pending and in the run records.
+**The design is not signed off.** Both levels were rebuilt by make from an empty build folder on a new machine, at the pinned eight threads (engine run e4, top run t8, runs/rebuild.rst). Engine run e4's whole run ends SIGNOFF FAIL with 26 checks passing: setup +28.9 ps, DRC, LVS, IR drop (0.95%), electrical (the tie and slew fixes hold), routing, gatesim and the mutants pass, and hold at FF (-7.5 ps on 15 scan-shift endpoints, after leaf moves in its ECO) and the clock slew behind one clock gate's wide leaves (69.4 ps at TT against 60 ps) fail. The tree-stage fix for both, which splits wide leaves (227e114), ran in trial e5 on e4's placement: there electrical, slack (setup +26.3 ps, hold +3.3 ps) and clocks pass, but the top was already built against e4, so e5 is not the engine of the block. Top run t8, built against e4, ends SIGNOFF FAIL: electrical, LVS, IR drop (1.31%), clock slew, routing, gatesim and coverage pass and setup is +36.2 ps, while hold at FF misses by 10.0 ps on 55 scan-shift endpoints after the ECO's reroute, levels is open on the engine, and clocks and record failed only on two pending rows of t6 that no longer matched a miss and are now gone. That run left out drc and mutants for time; the mutants, run alone on it, pass (27 of 30, 17 of 20). Every miss is listed with its figure and cause in signoff/pending and in the run records.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -18,7 +18,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | memory BIST, all 37 macros | at most 20,000 core cycles | 3,554 on the RTL and on the final netlists | met | bench run bist, `make bist-sim` on the final netlists of e4 and t8 | b68ca17 (bench), efd34c0 (bist-sim) |
 | bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim) | met | gatesim in engine whole run e4 and top run t8 | 43e6897 (e4), efd34c0 and 3c70874 (t8) |
 | line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% and 99.6% | met | top run t8, engine whole run e4; also in CI | 43e6897 (e4), 3c70874 (t8) |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | top whole run t6 (not run on t8; the RTL is the same) | b13c9c3 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | `signoff run --only mutants` on top run t8 | efd34c0 |
 | mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | engine whole run e4 | 43e6897 |
 | engine cells at synthesis | about 24,000 estimated (WAYS 2 to 4); plan corrected to 31,452 at WAYS 2 (specification, Size) | 31,452 (34,469 placed, with tree, hold, split and port buffers) | over the estimate, as the corrected plan | engine whole run e4 | 43e6897 |
 | top cells at synthesis | about 16,000 estimated; plan corrected to 16,937 | 16,937 (26,907 placed) | over the estimate, as the corrected plan | top run t8 | 3c70874 |
@@ -39,7 +39,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | SLVT share | at most 28% of cells | 7.6% engine, 8.1% top | met | `make check-physical` on the final databases of e4 and t8 | efd34c0 |
 | scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` on the final netlists of e4 and t8 | efd34c0 |
 | BIST multiplexers | exactly one 2:1 multiplexer at each macro input, none on read data | 1,296 engine and 104 top inputs, each one AO22 behind its wrapper register; read data clean | met | `make check-bist-mux` on the final netlists of e4 and t8 | efd34c0 |
-| BIST per macro, netlist | each macro's fault sets its own fail bit alone, within 20,000 cycles | 50 of 50 cases (37 single-cell faults, 8 stuck-at cases, 4 address faults), 3,554 cycles each | met | `make bist-faults` on the final netlists of e3 and t6 | f41434c |
+| BIST per macro, netlist | each macro's fault sets its own fail bit alone, within 20,000 cycles | 50 of 50 cases (37 single-cell faults, 8 stuck-at cases, 4 address faults), 3,554 cycles each | met | `make bist-faults` on the final netlists of e4 and t8 | efd34c0 |
 | scan capture, netlist | every chain captures as on the scan-stage netlist | 24,361 registers in 59 chains over 32 loads, no difference; 144 of 178 clock gates opened by the loads | met | `make scan-capture` on the final netlists of e3 and t6 | f41434c |
 | engine views against flat timing | within 3 ps at every engine port | every output but ctl_idle within 1.6 ps; ctl_idle 6.1 ps at FF and 4.9 ps at SS, five scan_in inputs up to 3.7 ps at SS | open (pending) | `make flat-timing` on e4 and t8 | efd34c0 |
 | electrical, engine | slew and capacitance limits | met: a tie cell for each of the 256 tied multiplexer pins, and no slew miss after the ECO splits wide high-fanout nets | met | engine whole run e4 | 43e6897 |
