@@ -40,7 +40,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` on the final netlists of e4 and t8 | efd34c0 |
 | BIST multiplexers | exactly one 2:1 multiplexer at each macro input, none on read data | 1,296 engine and 104 top inputs, each one AO22 behind its wrapper register; read data clean | met | `make check-bist-mux` on the final netlists of e4 and t8 | efd34c0 |
 | BIST per macro, netlist | each macro's fault sets its own fail bit alone, within 20,000 cycles | 50 of 50 cases (37 single-cell faults, 8 stuck-at cases, 4 address faults), 3,554 cycles each | met | `make bist-faults` on the final netlists of e4 and t8 | efd34c0 |
-| scan capture, netlist | every chain captures as on the scan-stage netlist | 24,361 registers in 59 chains over 32 loads, no difference; 144 of 178 clock gates opened by the loads | met | `make scan-capture` on the final netlists of e3 and t6 | f41434c |
+| scan capture, netlist | every chain captures as on the scan-stage netlist | 24,361 registers in 59 chains over 32 loads, no difference; 144 of 178 clock gates opened by the loads | met | `make scan-capture` on the final netlists of e4 and t8 | efd34c0 |
 | engine views against flat timing | within 3 ps at every engine port | every output but ctl_idle within 1.6 ps; ctl_idle 6.1 ps at FF and 4.9 ps at SS, five scan_in inputs up to 3.7 ps at SS | open (pending) | `make flat-timing` on e4 and t8 | efd34c0 |
 | electrical, engine | slew and capacitance limits | met: a tie cell for each of the 256 tied multiplexer pins, and no slew miss after the ECO splits wide high-fanout nets | met | engine whole run e4 | 43e6897 |
 | ingress and egress latency | 5 and 6 cycles | 5 and 5, RTL assertions in every bench run | within | `signoff run signoff/cce_top.toml --only design,bench` | b68ca17 |
