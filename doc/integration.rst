@@ -259,6 +259,5 @@ The block is not signed off. The views are those of engine run e4 and top run t8
 
 - The engine misses hold at FF by 7.5 ps on 15 scan-shift endpoints and clock slew at TT on 7 clock pins (69.4 ps against 60 ps), behind the wide leaves of one clock gate's tree (e4). The tree stage's leaf split passes both on e4's placement (trial e5), but that engine is not in the block.
 - The top misses hold at FF by 10.0 ps on 55 scan-shift endpoints (t8). The ECO repaired them to a 16 ps margin and then routed every net again, the clock nets too.
-- drc and the mutants were not run on t8. The top of run t6, with the same grid, abstract, pins and via rules, was clean in all 130 sampled windows.
 - Through the engine's views the top reads every engine output within 1.6 ps of flat timing except ctl_idle, 6.1 ps at FF and 4.9 ps at SS with the views reading worse (e4 and t8). Its buffer stands 41 um from the pin inside the engine; the port-buffer step now moves it to the pin, in a later engine run.
 - The register files have a typical view only, so every timing figure through a macro is an estimate under a 10% derate.

@@ -4,7 +4,7 @@ magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MH
 
 ![Final top: four engine partitions beside the spine](runs/rebuild/final_t8.png)
 
-**The design is not signed off.** Both levels were rebuilt by make from an empty build folder on a new machine, at the pinned eight threads (engine run e4, top run t8, runs/rebuild.rst). Engine run e4's whole run ends SIGNOFF FAIL with 26 checks passing: setup +28.9 ps, DRC, LVS, IR drop (0.95%), electrical (the tie and slew fixes hold), routing, gatesim and the mutants pass, and hold at FF (-7.5 ps on 15 scan-shift endpoints, after leaf moves in its ECO) and the clock slew behind one clock gate's wide leaves (69.4 ps at TT against 60 ps) fail. The tree-stage fix for both, which splits wide leaves (227e114), ran in trial e5 on e4's placement: there electrical, slack (setup +26.3 ps, hold +3.3 ps) and clocks pass, but the top was already built against e4, so e5 is not the engine of the block. Top run t8, built against e4, ends SIGNOFF FAIL: electrical, LVS, IR drop (1.31%), clock slew, routing, gatesim and coverage pass and setup is +36.2 ps, while hold at FF misses by 10.0 ps on 55 scan-shift endpoints after the ECO's reroute, levels is open on the engine, and clocks and record failed only on two pending rows of t6 that no longer matched a miss and are now gone. That run left out drc and mutants for time; the mutants, run alone on it, pass (27 of 30, 17 of 20). Every miss is listed with its figure and cause in signoff/pending and in the run records.
+**The design is not signed off.** Both levels were rebuilt by make from an empty build folder on a new machine, at the pinned eight threads (engine run e4, top run t8, runs/rebuild.rst). Engine run e4's whole run ends SIGNOFF FAIL with 26 checks passing: setup +28.9 ps, DRC, LVS, IR drop (0.95%), electrical (the tie and slew fixes hold), routing, gatesim and the mutants pass, and hold at FF (-7.5 ps on 15 scan-shift endpoints, after leaf moves in its ECO) and the clock slew behind one clock gate's wide leaves (69.4 ps at TT against 60 ps) fail. The tree-stage fix for both, which splits wide leaves (227e114), ran in trial e5 on e4's placement: there electrical, slack (setup +26.3 ps, hold +3.3 ps) and clocks pass, but the top was already built against e4, so e5 is not the engine of the block. Top run t8, built against e4, ends SIGNOFF FAIL: electrical, LVS, IR drop (1.31%), clock slew, routing, gatesim and coverage pass and setup is +36.2 ps, while hold at FF misses by 10.0 ps on 55 scan-shift endpoints after the ECO's reroute, levels is open on the engine, and clocks and record failed only on two pending rows of t6 that no longer matched a miss and are now gone. That run left out drc and mutants for time; each run alone on it passes (DRC clean in 130 windows, mutants 27 of 30 and 17 of 20). Every miss is listed with its figure and cause in signoff/pending and in the run records.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -31,7 +31,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | top routing | clean, no global-route overflow | no overflow, no wire above M7, 0 violations | met | top run t8 | 3c70874 |
 | power, workload | | engine 82.3 mW, top 340.6 mW with the four engines | no limit | engine whole run e4, top run t8 | 43e6897 (e4), 3c70874 (t8) |
 | static IR drop | 1% engine, 2% top | engine 0.95%; top 1.31% (9.1 mV, VSS) | met | engine whole run e4, top run t8 | 43e6897 (e4), 3c70874 (t8) |
-| DRC in the sampled windows | clean | engine clean in 36 windows (e4); top not run on t8, clean in 130 windows on t6 with the same grid, abstract and via rules | met at the engine; not run on the top of this pass | engine whole run e4, top whole run t6 | 43e6897 (e4), b13c9c3 (t6) |
+| DRC in the sampled windows | clean | clean at both levels (engine 36 windows, top 130) | met | engine whole run e4, `signoff run --only drc` on top run t8 | 43e6897 (e4), efd34c0 (t8) |
 | LVS (metal traced to pins) | clean | clean at both levels | met | engine whole run e4, top run t8 | 43e6897 (e4), 3c70874 (t8) |
 | partition utilization | 52% | 52.8% as sized in the outline fixed at RTL freeze, 57.9% in the final engine | within 1% as sized | `make check-physical` on the final databases of e4 and t8 | efd34c0 |
 | aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` on the final databases of e4 and t8 | efd34c0 |
@@ -47,7 +47,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 
 The commit is the one whose scripts made the figure. Engine run e4 ran synthesis to detailed routing at 2fb1967 and its last ECO, final stage, views and whole signoff run at 43e6897; top run t8 ran synthesis to its grid at 8a2d953, placement to detailed routing at efd34c0, its ECO at 3c70874 and its later stages and signoff run at efd34c0, whose scripts for those stages are 3c70874's (runs/rebuild.rst). Rows that name e3 or t6 are from the closure pass at the commits given. Open rows are rows of signoff/pending; all other rows are closed. The scripts at HEAD carry fixes that no finished run of the block has used yet: the tree stage's leaf split (run on the engine in trial e5) and the port buffer moved to its pin, so make at HEAD rebuilds both levels from the engine's tree.
 
-The known misses are in signoff/pending, each with its figure and cause. Engine run e4 misses hold at FF by 7.5 ps on 15 scan-shift endpoints, after leaf moves in its ECO, and clock slew at TT by 9.4 ps on 7 pins behind one clock gate's wide leaves; trial e5 with the tree stage's leaf split passes both. Top run t8 misses hold at FF by 10.0 ps on 55 scan-shift endpoints after the ECO's reroute, and its run left out drc and mutants. Flat timing agrees with the views within 1.6 ps at every engine output but ctl_idle (6.1 ps), whose buffer stands 41 um from its pin inside the engine. The same-word rule of review row R3-5 costs 3.0% of the workload's compressed size on the reference model and is left for after the release. `make signoff` has not yet ended in SIGNOFF PASS at either level.
+The known misses are in signoff/pending, each with its figure and cause. Engine run e4 misses hold at FF by 7.5 ps on 15 scan-shift endpoints, after leaf moves in its ECO, and clock slew at TT by 9.4 ps on 7 pins behind one clock gate's wide leaves; trial e5 with the tree stage's leaf split passes both. Top run t8 misses hold at FF by 10.0 ps on 55 scan-shift endpoints after the ECO's reroute; its drc and mutants ran apart from its main run, and pass. Flat timing agrees with the views within 1.6 ps at every engine output but ctl_idle (6.1 ps), whose buffer stands 41 um from its pin inside the engine. The same-word rule of review row R3-5 costs 3.0% of the workload's compressed size on the reference model and is left for after the release. `make signoff` has not yet ended in SIGNOFF PASS at either level.
 
 ## Building and testing
 
