@@ -156,5 +156,5 @@ Slack is the worst at SS for setup and at FF for hold, in ns, over the four mode
      - 0
      - -0.0100 (signoff, 55 endpoints); flat -0.0100
      - 0
-     - 0 (router); DRC not run
+     - 0 (router); 0 (DRC deck, 130 windows)
      - 3,898 (cells, final)
