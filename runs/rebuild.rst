@@ -181,3 +181,5 @@ Top ECO trial t8b
 t8's hold after the ECO fell from the repair's 16 ps margin to -10.0 ps once every net, the clock nets too, had been routed again, with 174 clock cells moved onto straps before the repair. A copy of the ECO that kept the wires of the 671 clock nets whose cells had not changed ran on a copy of t8's routed database: its detailed route found four clock nets (mgmt_clk among them) whose kept wires and fresh guides missed pins, and the router stopped with a segmentation fault. That change is not kept. The hold drift of the top's ECO stays open; repairing hold again on the last extraction needs a second routing round of its own.
 
 Own checks on the final netlists and databases of e4 and t8 (rebuild/own_checks_t8.txt, rebuild/flat_timing_t8.txt): make check-physical passes at both levels, the east pins included; make scan-sim, reset-sim, bist-sim, check-bist-mux and check-pin-order pass. make flat-timing passes setup in every mode and fails hold at FF (-10.0 ps on 118 endpoints) and the view comparison (ctl_idle, five scan_in inputs at SS). make bist-faults passes 50 of 50 cases on them (rebuild/bist_faults_t8.txt), make scan-capture finds no difference from the placed netlists in 24,361 registers over 32 loads (rebuild/scan_capture_t8.txt), and ``signoff run --only mutants`` on t8 catches 27 of 30 and 17 of 20 in control (rebuild/mutants_t8.txt). ``signoff run --only drc`` on t8 passes in all 130 sampled windows (18 minutes, rebuild/drc_t8.txt), with no V1.S.3 or M6.S.2 marker. The report excerpts of the sign-off runs are rebuild/signoff_e4.txt, rebuild/signoff_e5.txt and rebuild/signoff_t8.txt.
+
+Flow log lines of e4's fifth ECO, trial e5's tree and ECO, t8's two ECO runs and trial t8b are in rebuild/eco_excerpts.txt. Each ECO run of e4 wrote over the log of the one before, so the figures of its first four runs above were read from their logs while they stood and have no excerpt.
