@@ -102,7 +102,12 @@ ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,eco.tcl load_split.tcl port_buffers.tcl 
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(ECO_SCRIPTS)
 	$(call STAGE,$*,eco)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/eco.odb $(FLOW_DIR)/final.tcl
+# hold misses left on the ECO's own extraction are repaired with buffers, and only their nets routed again
+$(BUILD)/%/hold_eco.odb: $(BUILD)/%/eco.odb $(addprefix $(FLOW_DIR)/,eco_swapped.tcl apply_swaps.tcl hold_eco.tcl hold_swap.tcl via_rules.tcl via_supply.tcl)
+	$(call STAGE,$*,eco_swapped)
+	$(call STAGE,$*,hold_eco)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/hold_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/apply_swaps.tcl
 	$(call STAGE,$*,final)
 
 # ADDITIONAL_LEFS on the command line replaces the platform's own list, so the other Vt flavours are named here

@@ -16,8 +16,8 @@ set place_density 0.55
 
 # ECO
 # the ECO repairs hold on the first extraction and then routes every net again. In top run t6, paths repaired to
-# 10 ps ended at -2.5 ps at FF after that reroute and the Vt swaps, a move of 12.5 ps; the margin covers that and
-# leaves the 3 ps that the swaps on the last extraction keep.
+# 10 ps ended at -2.5 ps at FF after that reroute and the Vt swaps, a move of 12.5 ps; in t8 they moved 26 ps, to
+# -10.0 ps (flow/hold_eco.tcl gives the causes). The margin keeps what that stage must mend small.
 set eco_hold_margin 16
 # at that margin the repair of top run t8 stopped at 2% of the cells (620 buffers, RSZ-0060)
 set eco_hold_buffer_percent 5

@@ -1,25 +1,11 @@
 set ::clock_tree_built 1
-set input $::env(BUILD)/$::env(DESIGN)/eco.odb
+set input $::env(BUILD)/$::env(DESIGN)/hold_eco.odb
 source flow/setup.tcl
 
-# swaps that the ECO made on extracted wires
+# swaps that the hold stage made on its own extraction; the ECO's are in its database already
 set block [ord::get_db_block]
-if {![file exists $build/eco_swaps.txt]} {
-    error "no list of ECO swaps in $build"
-}
-set swaps [open $build/eco_swaps.txt]
-set count 0
-while {[gets $swaps line] >= 0} {
-    lassign $line name master
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[ord::get_db] findMaster $master] eq "NULL"} {
-        error "ECO swap $name to $master names nothing"
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    incr count
-}
-close $swaps
-puts "ECO swaps applied: $count"
+source flow/apply_swaps.tcl
+apply_swaps $build/hold_eco_swaps.txt
 
 # net names
 # a net that was moved off its port keeps the port's name, and a netlist written from here would join it to the
