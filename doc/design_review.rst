@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and again later from the plan alone. Each row is a case that was worked through the plan and failed, with the fix that the specification now carries and the test or run that shows it. Rows DR-1 to DR-17 come from the first review, rows R2-1 to R2-5 from the second, rows R3-1 to R3-7 from a review of the specification's departures from the plan (match extension, own reads, whole-group tokens, WAYS and the decoder's copy reads), rows R4-1 to R4-8 from the misses of the first whole sign-off runs (engine run e2, top run t5), and rows R4-9 to R4-12 from the rebuild of both levels (engine run e4, top run t8). No requirement was eased by any fix.
+The plan was reviewed against the requirements before design work began, and again later from the plan alone. Each row is a case that was worked through the plan and failed, with the fix that the specification now carries and the test or run that shows it. Rows DR-1 to DR-17 come from the first review, rows R2-1 to R2-5 from the second, rows R3-1 to R3-7 from a review of the specification's departures from the plan (match extension, own reads, whole-group tokens, WAYS and the decoder's copy reads), rows R4-1 to R4-8 from the misses of the first whole sign-off runs (engine run e2, top run t5), rows R4-9 to R4-12 from the rebuild of both levels (engine run e4, top run t8), and row R4-13 from the release pass (trial t9, engine run e6, top run t10). No requirement was eased by any fix.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,8 @@ The plan was reviewed against the requirements before design work began, and aga
      - medium
      - The tree stage splits a leaf wider than 30 um in two, again until no part is wider, and moves every leaf to its registers, dummy loads or not (flow/leaf_split.tcl, flow/leaf_moves.tcl); the ECO moves no leaf.
      - signoff's clocks check on engine run e4 (failing) and on trial e5 (runs/rebuild.rst)
+   * - R4-13
+     - The ECO repairs hold on its first extraction and then routes every net again, the clock nets too. In top run t8 hold at FF went from the repair's 16 ps margin to -18.4 ps ahead of the swaps (-10.0 ps after them): the repair timed nets that it split on their old wires (a scan-out net kept 14.3 fF in the repair and drove 1.7 fF once routed, 22 ps faster), and the new route slowed the clock trunk net after clkbuf_0_core_clk by 8.7 ps.
+     - high
+     - A hold stage after the ECO reads the ECO's database with its swaps made and the parasitics extracted from it, repairs the misses left to 6 ps with buffers and routes again only the nets on new or resized cells, so no clock wire moves (flow/hold_eco.tcl). Keeping the clock wires through the ECO's own reroute had crashed the router (trial t8b).
+     - trial t9 on t8's ECO database: 132 buffers, hold +4.5 ps at FF and +9.5 ps at TT in signoff's slack check; the release runs e6 and t10 (runs/release.rst)

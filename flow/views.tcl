@@ -28,7 +28,11 @@ write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $de
 # 140 ps to the pins. Each check arc is therefore rewritten as a table of the derated margin over the input's
 # slew, from the change in its port's slack, and each clock-to-output table is measured at its own loads, from
 # the earliest arrival in the fast view and the latest in the others.
-set slews {5 25 50 100 200 400}
+# the slews are dense enough that a straight line between two of them follows the cells' delay, which grows
+# ever more slowly with the input slew: with points at 100 and 200 ps, scan_in[3] of u_engine1, reached at 156 ps,
+# read 3.7 ps more setup margin through e4's slow view than flat (engine run e4, top run t8), 1.5 ps of it the
+# first hold buffer's delay between the two points.
+set slews {5 15 25 40 60 80 100 130 160 200 250 320 400}
 set side [dict get {slow max typical max fast min} $corner]
 set channel [open $view r]
 set lines [split [read $channel] "\n"]
