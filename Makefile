@@ -103,7 +103,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(ECO_SCRIPTS)
 	$(call STAGE,$*,eco)
 
 # hold misses left on the ECO's own extraction are repaired with buffers, and only their nets routed again
-$(BUILD)/%/hold_eco.odb: $(BUILD)/%/eco.odb $(addprefix $(FLOW_DIR)/,eco_swapped.tcl apply_swaps.tcl hold_eco.tcl hold_swap.tcl via_rules.tcl via_supply.tcl)
+$(BUILD)/%/hold_eco.odb: $(BUILD)/%/eco.odb $(addprefix $(FLOW_DIR)/,eco_swapped.tcl apply_swaps.tcl hold_eco.tcl hold_swap.tcl via_rules.tcl)
 	$(call STAGE,$*,eco_swapped)
 	$(call STAGE,$*,hold_eco)
 
