@@ -86,9 +86,8 @@ if {[sta::worst_slack -min -scene fast] >= $trigger} {
     puts "hold eco: [dict size $nets] nets routed again"
     global_route -end_incremental -congestion_report_file $build/hold_eco_congestion.rpt
     global_connect
-    # the supply via arrays were trimmed beside the cells' own V1 by the ECO (flow/via_supply.tcl) and stay as
-    # they are: trimmed a second time, an array of top run t10 came out as single cuts with no M1 around them
-    # (V1.M1.EN.1, 40 markers at clock gates in signoff's drc); the cells that this stage adds are buffers
+    # the supply via arrays stay as the ECO trimmed them beside the cells' own V1 (flow/via_supply.tcl): the
+    # cells that this stage adds are buffers
     source flow/via_rules.tcl
     detailed_route -output_drc $build/hold_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
     check_antennas -report_file $build/hold_eco_antennas.log

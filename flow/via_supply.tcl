@@ -77,6 +77,7 @@ proc too_close {cut side} {
 # arrays to trim
 set trimmed 0
 set kept 0
+set removed 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         continue
@@ -108,6 +109,16 @@ foreach net [$block getNets] {
                 incr kept
                 continue
             }
+            # an array cut down to one cut is taken out whole: a via of one cut with no M1 beyond it joins the block's
+            # via definitions, and the detailed router then took it up for pin access. In top run t10 the ECO cut a
+            # trimmed array to one, and the ECO's reroute used that via 12,766 times, 40 of them breaking
+            # V1.M1.EN.1 in signoff's drc at clock gates' narrow M1 pins. The rail keeps its arrays at the other
+            # straps.
+            if {$columns - $drop < 2} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+                continue
+            }
             set name "[$via getName]_[expr {$columns - $drop}]"
             set narrow [$block findVia $name]
             if {$narrow eq "NULL"} {
@@ -122,4 +133,4 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "via supply: $trimmed supply via1 arrays trimmed, $kept too narrow to trim"
+puts "via supply: $trimmed supply via1 arrays trimmed, $removed taken out, $kept too narrow to trim"
