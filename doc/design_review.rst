@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and again later from the plan alone. Each row is a case that was worked through the plan and failed, with the fix that the specification now carries and the test or run that shows it. Rows DR-1 to DR-17 come from the first review, rows R2-1 to R2-5 from the second, rows R3-1 to R3-7 from a review of the specification's departures from the plan (match extension, own reads, whole-group tokens, WAYS and the decoder's copy reads), rows R4-1 to R4-8 from the misses of the first whole sign-off runs (engine run e2, top run t5), rows R4-9 to R4-12 from the rebuild of both levels (engine run e4, top run t8), and row R4-13 from the release pass (trial t9, engine run e6, top run t10). No requirement was eased by any fix.
+The plan was reviewed against the requirements before design work began, and again later from the plan alone. Each row is a case that was worked through the plan and failed, with the fix that the specification now carries and the test or run that shows it. Rows DR-1 to DR-17 come from the first review, rows R2-1 to R2-5 from the second, rows R3-1 to R3-7 from a review of the specification's departures from the plan (match extension, own reads, whole-group tokens, WAYS and the decoder's copy reads), rows R4-1 to R4-8 from the misses of the first whole sign-off runs (engine run e2, top run t5), rows R4-9 to R4-12 from the rebuild of both levels (engine run e4, top run t8), and rows R4-13 and R4-14 from the release pass (trial t9, engine run e6, top run t10). No requirement was eased by any fix.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,8 @@ The plan was reviewed against the requirements before design work began, and aga
      - high
      - A hold stage after the ECO reads the ECO's database with its swaps made and the parasitics extracted from it, repairs the misses left to 6 ps with buffers and routes again only the nets on new or resized cells, so no clock wire moves (flow/hold_eco.tcl). Keeping the clock wires through the ECO's own reroute had crashed the router (trial t8b).
      - trial t9 on t8's ECO database: 132 buffers, hold +4.5 ps at FF and +9.5 ps at TT in signoff's slack check; the release runs e6 and t10 (runs/release.rst)
+   * - R4-14
+     - The supply via step trims a via1 array beside a cell's own V1, and run again in the ECO it cut an array that the route stage had trimmed down to one cut. That one-cut via, with no M1 beyond its cut, joined the block's via definitions ahead of the ECO's reroute, and the detailed router used it 12,766 times for pin access: 40 V1.M1.EN.1 markers at clock gates' 18 nm M1 pins in signoff's drc of the top's first build (t10a).
+     - high
+     - An array that a trim would leave with one cut is taken out whole; the rail keeps its arrays at the other straps (flow/via_supply.tcl). The top ran again from its ECO.
+     - signoff's drc on t10a (failing) and on t10 (runs/release.rst)

@@ -36,3 +36,19 @@ Hold buffers in e6's final database (make hold-buffers): 2,449, of which 584 on 
 
 .. image:: release/final_e6.png
    :width: 30%
+
+Top run t10
+-----------
+
+make of the top's stages in the same checkout and build folder, against e6: synthesis at ad4e84d and floorplan and grid at 6f67067 while e6 was routed, and scan insertion to the hand-off text at 0ef840f, at eight threads. The scripts of those stages are the same at 0ef840f, apart from a comment in the top's settings, which came before its floorplan. The first build, t10a, took 58 minutes from scan insertion to the hand-off text (tree 8 minutes, global route 11, detailed route 10, ECO 11, hold stage 7).
+
+- Tree: 34 leaf buffers moved to their registers, no register on a trunk net; setup +25.8 ps and hold +12.5 ps on the tree stage's estimate.
+- Global route: setup -97.4 ps before repair and +22.4 ps after, hold +5.1 ps, no overflow.
+- ECO: 254 output port buffers moved to their pins (the port-buffer step's move, new in this pass), 163 clock cells moved onto straps, 1,194 hold buffers for a 16 ps margin, 1,853 cells new or resized, every net routed again to no violation; hold -4.1 ps at FF on its last extraction after its swaps.
+- Hold stage: 13 buffers, 26 nets routed again to no violation, setup +25.7 ps and hold +6.0 ps.
+
+t10a's whole sign-off run, ``signoff run signoff/cce_top.toml --record -j 8`` at d942c7d (hand-off views renewed from t10a), ended SIGNOFF FAIL with 29 checks passing, in 18 minutes (release/signoff_t10a_record.txt): setup +25.7 ps at SS and hold +6.0 ps at FF over every mode and corner, clocks, electrical, LVS, IR drop (1.31% on VSS), routing, gatesim 24 of 24, coverage, mutants 27 of 30 and 17 of 20, levels (e6's run), power 340.6 mW. drc failed on 40 V1.M1.EN.1 markers in the 130 sampled windows, 39 of them at clock gates in the spine.
+
+The markers: each is a V1 cut whose M1 is no wider than the cut, at a clock gate's 18 nm M1 pin, and every one belongs to the via definition via1_2_120_18_1_3_36_36_2_1. That definition was made by the supply via step (flow/via_supply.tcl) in the ECO, which cut a supply via1 array that the route stage had already trimmed to two cuts down to one. It then stood among the block's via definitions when the ECO routed every net again, and the detailed router took it up for pin access: final.def of t10a places it 12,766 times. The route stage of t10a and every stage of e6 cut no array below two cuts (e6: 46 arrays to two in its route stage and none in its ECO; t10a: 46 to two in its route stage). An array that a trim would leave with one cut is now taken out whole (9ff7cf1).
+
+Because that change reaches no stage of e6 and not t10a's route stage, those results stand: the top's ECO database and everything after it were moved out of the build folder, the changed scripts were given a time before the engine's results in the run's checkout, and make built the top again from its ECO at 9ff7cf1 (t10). A clean checkout builds every stage afresh; the stages that were kept would come out the same, since the branch that changed is not taken in them.
