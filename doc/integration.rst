@@ -3,12 +3,12 @@ Integration notes
 
 magelang-cce is delivered as one hard block, cce_top, which contains four placements of the hardened partition cce_engine. Its ports, registers and their rules are given in the interface document.
 
-The figures here come from engine run e2 and top run t5, and each names its run. The hand-off files in handoff/ have since been written again from engine run e4 and top run t8, the rebuild of both levels by make, and the figures below have not all been brought up to date from them: the outline, the pins and the bump sites are the same, and the rebuild's own figures (drop, clock arrivals at the engine pins, slack, hold buffers) are in the run record of the rebuild and in handoff/cce_top_budgets.txt.
+The figures here come from engine run e6 and top run t10, the release runs, which make built at eight threads from an empty build folder (runs/release.rst), and each names its run. The hand-off files in handoff/ are those of the same runs.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 187.326 x 337.500 um (t5) with its origin at the lower left corner. It is placed with its south edge toward the fabric and its north edge toward the memory controller, and its signal pins stand on three edges:
+The block is a rectangle of 187.326 x 337.500 um (t10) with its origin at the lower left corner. It is placed with its south edge toward the fabric and its north edge toward the memory controller, and its signal pins stand on three edges:
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The block is a rectangle of 187.326 x 337.500 um (t5) with its origin at the low
    * - edge
      - group
      - ports
-     - pins (t5)
+     - pins (t10)
      - layers
    * - south, over the spine
      - ingress
@@ -36,7 +36,7 @@ The block is a rectangle of 187.326 x 337.500 um (t5) with its origin at the low
 
 The pin table (handoff/cce_top_pins.txt) gives each pin's edge, layer and the offset of its centre along the edge, and the LEF abstract gives its shape. The block routes its signals on M1 to M7, and its abstract obstructs M1 to M9 over the whole outline, so nothing of the chip may be routed across the block.
 
-The engine partition is 80.946 x 162.000 um (e2) and has its 325 signal pins on its east edge, on M4 and M6, in three groups from south to north: ingress (146 pins, in_* and ctl_start_*), control and test (42), and egress (137, out_*). The left placements (u_engine0 lower, u_engine2 upper) are R0 and the right ones (u_engine1, u_engine3) MY, so every engine faces the spine with the same order and the same offsets. The engine pin table (handoff/cce_engine_pins.txt) lists both placements. Integration never places the engine itself. Its views serve checks of the block against its parts.
+The engine partition is 80.946 x 162.000 um (e6) and has its 325 signal pins on its east edge, on M4 and M6, in three groups from south to north: ingress (146 pins, in_* and ctl_start_*), control and test (42), and egress (137, out_*). The left placements (u_engine0 lower, u_engine2 upper) are R0 and the right ones (u_engine1, u_engine3) MY, so every engine faces the spine with the same order and the same offsets. The engine pin table (handoff/cce_engine_pins.txt) lists both placements. Integration never places the engine itself. Its views serve checks of the block against its parts.
 
 Supply
 ------
@@ -61,16 +61,16 @@ The drops of the two levels add, so the 3% limit of the specification is shared 
      - 6.6 mV (0.95%)
      - 6.4 mV (0.91%)
      - 1%
-     - e2
+     - e6
    * - cce_top, with its four engines
-     - 340.2 mW
-     - 486 mA
-     - 24.6 mV (3.51%), at u_engine0
-     - 24.3 mV (3.47%), at u_engine2
+     - 340.6 mW
+     - 487 mA
+     - 6.3 mV (0.90%), at place2703, at the north end of the spine
+     - 9.2 mV (1.31%), at u_engine1
      - 2%
-     - t5
+     - t10
 
-The top's drop is over its limit (see Known limits).
+Both levels are within their shares, so the drop from bump to cell is at most 2.26% (0.95% in the engine and 1.31% in the top) against the 3% of the specification.
 
 Clocks
 ------
@@ -85,21 +85,21 @@ core_clk runs at 1.111 ns in the functional and BIST modes and at 5 ns in the sc
      - mean insertion delay, fast
      - run
    * - core_clk, cce_top registers
-     - 446.5 ps
-     - 262.6 ps
-     - t5
+     - 474.2 ps
+     - 280.1 ps
+     - t10
    * - mgmt_clk, cce_top registers
-     - 168.4 ps
-     - 88.9 ps
-     - t5
+     - 165.4 ps
+     - 89.4 ps
+     - t10
    * - core_clk inside cce_engine, from its own pin
-     - 302.0 ps
-     - 168.4 ps
-     - e2
+     - 295.8 ps
+     - 165.9 ps
+     - e6
 
 The budgets themselves are the specification's: 500 ps for the south inputs and 560 ps for the north outputs on core_clk, 1.6 ns for the register port on mgmt_clk, and 1 ns for every port in the scan modes. handoff/cce_top_budgets.txt lists them by port group and mode from the resolved constraints, together with signoff's bounds on them.
 
-Inside the block, one set of engine port budgets holds in all four placements: 700 ps on every registered port and 500 ps on the two synchronous resets in the functional modes, and 1 ns in the scan modes, each counted from the engine's mean register arrival. The top's registers that face an engine see core_clk earlier than that reference, and the paths through the engine's pins keep their slack in every mode:
+Inside the block, one set of engine port budgets holds in all four placements: 700 ps on every registered port and 500 ps on the two synchronous resets in the functional modes, and 1 ns in the scan modes, each counted from the engine's mean register arrival. The top's registers that face an engine see core_clk a little later than that reference, and the paths through the engine's pins keep their slack in every mode:
 
 .. list-table::
    :header-rows: 1
@@ -109,21 +109,21 @@ Inside the block, one set of engine port budgets holds in all four placements: 7
      - fast
      - run
    * - core_clk arrival at the engine's pin
-     - 168.7 to 173.5 ps
-     - 110.0 to 114.5 ps
-     - t5 with e2
+     - 163.8 to 167.6 ps
+     - 107.2 to 110.7 ps
+     - t10 with e6
    * - the facing top registers against the engine's reference
-     - 12.1 to 16.9 ps earlier
-     - 2.1 to 7.1 ps earlier
-     - t5 with e2
+     - 8.6 to 16.9 ps later
+     - 9.4 to 14.4 ps later
+     - t10 with e6
    * - worst setup slack into and out of an engine, func and bist
-     - 148.8 and 22.6 ps
+     - 120.8 and 87.3 ps
      - 
-     - t5 with e2
+     - t10 with e6
    * - worst hold slack into and out of an engine, every mode
      - 
-     - 55.3 and 15.1 ps
-     - t5 with e2
+     - 63.2 and 6.1 ps
+     - t10 with e6
 
 These are timed through the engine's Liberty views in the top's final database with its extracted parasitics. handoff/cce_top_budgets.txt gives each placement and mode, and handoff/cce_engine_budgets.txt the engine's budgets by port group.
 
@@ -176,14 +176,14 @@ In test_mode the reset synchronizers are bypassed, so the reset pins reach the r
 Scan
 ----
 
-The block has 59 chains (t5). Chains 0 to 47 each pass through one engine copy and hold no register of the top: scan_in and scan_out bits 12e to 12e + 11 are chains 0 to 11 of u_engine e. Chains 48 to 57 hold the top's core_clk registers and chain 58 its mgmt_clk registers. The engine chains hold 406 or 407 registers (e2), the top's core_clk chains 476 or 477 and the mgmt_clk chain 67 (t5), so a full load takes 477 shift edges. No chain mixes clocks. Each register passes its scan data on from its inverting output, so a chain inverts when it holds an odd number of registers and no inverter lies between.
+The block has 59 chains (t10). Chains 0 to 47 each pass through one engine copy and hold no register of the top: scan_in and scan_out bits 12e to 12e + 11 are chains 0 to 11 of u_engine e. Chains 48 to 57 hold the top's core_clk registers and chain 58 its mgmt_clk registers. The engine chains hold 406 or 407 registers (e6), the top's core_clk chains 476 or 477 and the mgmt_clk chain 67 (t10), so a full load takes 477 shift edges. No chain mixes clocks. Each register passes its scan data on from its inverting output, so a chain inverts when it holds an odd number of registers and no inverter lies between.
 
 handoff/cce_top_scan_map.txt gives every chain with its ports, clock, length, inversion, first and last register and the engine copy it passes through, and states the shift protocol in its first lines. The flow's own scan maps (build/cce_top/scan_map.txt and build/cce_engine/scan_map.txt) list every register of every chain in shift order.
 
 Memory BIST
 -----------
 
-All 37 macros are tested at once by five controllers, one in each engine and one for the offset table, which the register port starts and reads. handoff/cce_top_bist_map.txt gives each macro's instance, engine, role, controller and fail bit, and the start and read sequence. Every controller runs March C- on four data backgrounds and then a pass over each half of the bit mask, 27 elements in all. An engine's controller takes 3,484 core cycles and the offset table's 892, and a whole run takes 3,554 core cycles from the register write to the fall of STATUS bit 1, measured in the bench on the RTL and on the final netlists of e2 and t5. The ports hold off traffic for the whole run, as the interface document describes.
+All 37 macros are tested at once by five controllers, one in each engine and one for the offset table, which the register port starts and reads. handoff/cce_top_bist_map.txt gives each macro's instance, engine, role, controller and fail bit, and the start and read sequence. Every controller runs March C- on four data backgrounds and then a pass over each half of the bit mask, 27 elements in all. An engine's controller takes 3,484 core cycles and the offset table's 892, and a whole run takes 3,554 core cycles from the register write to the fall of STATUS bit 1, measured in the bench on the RTL and on the final netlists of e6 and t10. The ports hold off traffic for the whole run, as the interface document describes.
 
 Hand-off files
 --------------
@@ -248,16 +248,20 @@ make handoff writes the views into build/handoff from the final databases in bui
 
 The kit has one set of extraction rules, so signoff writes the same parasitics under the three corner names, and the three SPEF files of a level are equal. The timing views are made from the flow's own extraction with the same rules.
 
-The flow's constraints are one file a level, which read the environment variable SIGNOFF_MODE and take their budgets from the register nearest the mean clock arrival through a procedure of the sign-off tool. A chip's timing flow reads one plain SDC file a mode and has neither, so the constraints are handed over resolved: scripts/handoff/sdc.tcl reads each mode's constraints onto the final database with its parasitics, the slow and fast corners loaded together so that one reference register serves both, and writes them as the timer holds them. Their times are in ps and capacitances in fF. Read back in OpenSTA with the handed-off netlists, slow parasitics and views, the func constraints give a worst setup slack of 10.5 ps for the engine, signoff's figure for e2, and 20.0 ps for the top against signoff's 22.6 ps for t5. That difference has not been traced. The port delays name their reference register by its pin in the block's netlist, so the files time the block from its netlist and parasitics. With the block's Liberty view alone, the chip applies its own constraints at the block's pins against the budgets above.
+The flow's constraints are one file a level, which read the environment variable SIGNOFF_MODE and take their budgets from the register nearest the mean clock arrival through a procedure of the sign-off tool. A chip's timing flow reads one plain SDC file a mode and has neither, so the constraints are handed over resolved: scripts/handoff/sdc.tcl reads each mode's constraints onto the final database with its parasitics, the slow and fast corners loaded together so that one reference register serves both, and writes them as the timer holds them. Their times are in ps and capacitances in fF. Read back in OpenSTA with the handed-off netlists, slow parasitics and views, the func constraints gave a worst setup slack of 10.5 ps for the engine, signoff's figure for engine run e2, and 20.0 ps for the top against signoff's 22.6 ps for top run t5. That difference has not been traced, and the read-back has not been repeated on e6 and t10. The port delays name their reference register by its pin in the block's netlist, so the files time the block from its netlist and parasitics. With the block's Liberty view alone, the chip applies its own constraints at the block's pins against the budgets above.
 
 The pin-order check (make check-pin-order, one of the own checks of make signoff) compares the committed pin tables with both final databases and fails on any pin that moved, changed layer or direction, appeared or went. make check-pin-order-case moves in_valid of the engine by 0.864 um in a copy of the database (tests/cases/pin_order/move_pin.tcl) and passes only when the check fails on that copy.
 
 Known limits
 ------------
 
-The block is not signed off. The views are those of engine run e4 and top run t8, and these checks of signoff were open on them:
+Both levels are signed off: engine run e6 and top run t10 end SIGNOFF PASS in every check that applies (runs/release.rst). These limits of the block and of its sign-off remain:
 
-- The engine misses hold at FF by 7.5 ps on 15 scan-shift endpoints and clock slew at TT on 7 clock pins (69.4 ps against 60 ps), behind the wide leaves of one clock gate's tree (e4). The tree stage's leaf split passes both on e4's placement (trial e5), but that engine is not in the block.
-- The top misses hold at FF by 10.0 ps on 55 scan-shift endpoints (t8). The ECO repaired them to a 16 ps margin and then routed every net again, the clock nets too.
-- Through the engine's views the top reads every engine output within 1.6 ps of flat timing except ctl_idle, 6.1 ps at FF and 4.9 ps at SS with the views reading worse (e4 and t8). Its buffer stands 41 um from the pin inside the engine; the port-buffer step now moves it to the pin, in a later engine run.
-- The register files have a typical view only, so every timing figure through a macro is an estimate under a 10% derate.
+- The register files have a typical view only, so every timing figure through a macro is an estimate under a 10% derate, and their power is the specification's budget for a macro.
+- The kit has no LVS deck: signoff traces the GDS's metal and vias to the cells' pins and extracts no device. It has no antenna rules either, so no antenna check ran.
+- The DRC deck ran on sampled windows: 36 of the engine's 153 and 130 of the top's 646, drawn by signoff's default seed. The other windows were not run.
+- The IR figures are static, at the bench workload's power, with the supplies ideal at the engine's M6 pins and at the top's bump points.
+- The compress rate falls above 1 KiB of compressed size a chunk, as the specification states: 7.59 bytes a cycle at 2 KiB a chunk and 5.20 on incompressible data (bench run rates, against about 8 and 5.3 in the plan). Fill runs at 15.57.
+- The same-word rule (design review, R3-5) drops 3.9% of the workload's candidates and costs 3.0% of its compressed size on the reference model; a fix is a functional change for after this release.
+- The hold margin at FF is 3.7 ps inside the engine and 6.1 ps in the top (signoff, e6 and t10); flat timing of both levels together reads +3.7 ps, at the engines' own paths (make flat-timing in make signoff).
+- The resolved constraints' read-back against signoff's slack was measured on e2 and t5 only (above).

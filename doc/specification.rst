@@ -284,7 +284,7 @@ The requirements estimate the engine at about 24,000 cells and the top at about 
      - 142,745
      - 159,846
 
-The synthesized figures are those of the flow's flattened netlists after the BIST multiplexers were built from cells. The placed engine is the first placement of that netlist, through its clock tree: 28,542 cells from synthesis, 1,578 buffers of placement repair, 1,222 clock tree cells and 2,296 hold buffers. It has not reached the ECO stage, which adds the port buffers (163 in engine run e2, whose final engine held 33,303 cells). The placed top is the final database of top run t5, which was synthesized before the change and holds 5,898 hold buffers and 515 port buffers.
+The synthesized figures are those of the flow's flattened netlists after the BIST multiplexers were built from cells. The placed engine is the first placement of that netlist, through its clock tree: 28,542 cells from synthesis, 1,578 buffers of placement repair, 1,222 clock tree cells and 2,296 hold buffers. It has not reached the ECO stage, which adds the port buffers (163 in engine run e2, whose final engine held 33,303 cells). The placed top is the final database of top run t5, which was synthesized before the change and holds 5,898 hold buffers and 515 port buffers. In the release runs the final engine holds 34,466 cells, fill and taps aside, with 2,449 hold buffers (engine run e6), and the final top 27,204 with 7,898 (top run t10): 165,068 in the block with its four engines.
 
 The engine is 31% above its estimate. At WAYS 2 it synthesized to 26,503 cells before the specification's review. The eight-byte candidate test and the extension read that review row R3-1 called for brought it to 29,028, and the decoder's read-ahead during a drain (row R3-3) to 30,267, about 3,800 cells for the two. Building the BIST multiplexers from cells added 1,194 more. Each of the 1,296 macro inputs now has its own AO22 cell with a select inverter for each group of pins (54), where synthesis had merged the multiplexer into the BIST controller's pattern logic. Every register that feeds a multiplexer input, in the wrapper or in the BIST controller, also keeps an inverter, because the flip-flops that the flow maps to have only an inverted output and an AO22 cell cannot take the inversion in. In the flattened engine, 3,725 cells are inverters against 4,908 flip-flops.
 

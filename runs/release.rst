@@ -52,3 +52,35 @@ t10a's whole sign-off run, ``signoff run signoff/cce_top.toml --record -j 8`` at
 The markers: each is a V1 cut whose M1 is no wider than the cut, at a clock gate's 18 nm M1 pin, and every one belongs to the via definition via1_2_120_18_1_3_36_36_2_1. That definition was made by the supply via step (flow/via_supply.tcl) in the ECO, which cut a supply via1 array that the route stage had already trimmed to two cuts down to one. It then stood among the block's via definitions when the ECO routed every net again, and the detailed router took it up for pin access: final.def of t10a places it 12,766 times. The route stage of t10a and every stage of e6 cut no array below two cuts (e6: 46 arrays to two in its route stage and none in its ECO; t10a: 46 to two in its route stage). An array that a trim would leave with one cut is now taken out whole (9ff7cf1).
 
 Because that change reaches no stage of e6 and not t10a's route stage, those results stand: the top's ECO database and everything after it were moved out of the build folder, the changed scripts were given a time before the engine's results in the run's checkout, and make built the top again from its ECO at 9ff7cf1 (t10). A clean checkout builds every stage afresh; the stages that were kept would come out the same, since the branch that changed is not taken in them.
+
+t10, the top again from its ECO at 9ff7cf1 (make, eight threads): the ECO took that one array out (``via supply: 0 supply via1 arrays trimmed, 1 taken out``), repaired and routed as in t10a, and ended at hold -4.9 ps at FF after its swaps; the hold stage added 14 cells, routed 28 nets again to no violation and ended at setup +25.7 ps and hold +6.1 ps. Its whole sign-off run, ``signoff run signoff/cce_top.toml --record -j 8`` at b0f8a07 (hand-off views renewed from t10), ended SIGNOFF PASS with 30 checks passing and four not applicable, in 18 minutes (release/signoff_t10_record.txt): setup +26.2 ps at SS and hold +6.1 ps at FF (+13.8 ps at TT) over every mode, DRC clean in the 130 sampled windows, LVS, IR drop 1.31% (9.15 mV on VSS, at u_engine1; VDD 0.90%), clocks (port skew 39.6 ps, clock slew 27.5 ps at TT), electrical, routing, gatesim 24 of 24, coverage, mutants 27 of 30 and 17 of 20 (the survivors of runs/function_checks.rst), levels (e6's whole run), power 340.6 mW. Its figures are in runs/signoff.csv.
+
+.. image:: release/final_t10.png
+   :width: 40%
+
+Figures of the final pass
+-------------------------
+
+Hold buffers by what they serve (make hold-buffers on the final databases of e6 and t10): the engine 2,449 (584 on scan-shift paths, 59 on macro inputs, 1,806 on other paths), the top 7,898 (5,667, 8 and 2,223).
+
+Utilization of the engine: 52.8% as sized in the outline fixed at RTL freeze, 58.0% in e6's final database (make check-physical). Placed cells: 34,466 in the engine and 27,204 in the top, fill and taps aside; 165,068 in the block with its four engines.
+
+Clock at the partition ports, from the hand-off session's own extraction of t10 with e6 (handoff/cce_top_budgets.txt, func): core_clk reaches the engines' pins at 163.8 to 167.6 ps at SS and 107.2 to 110.7 ps at FF, a spread of 3.8 and 3.5 ps over the four placements. The engine's mean register arrival from its pin is 295.8 ps at SS and 165.9 ps at FF (e6), and the top registers that face an engine have their mean 8.6 to 16.9 ps later than the engine's reference at SS and 9.4 to 14.4 ps later at FF. Worst slack into and out of an engine: setup 120.8 and 87.3 ps at SS, hold 63.2 and 6.1 ps at FF. Flat timing's clock figures of the same runs are in release/own_checks_t10.txt.
+
+Worst paths by mode, from signoff's slack check:
+
+- Engine (e6): setup +28.3 ps at SS in func and bist from the synchronous reset input ctl_reset, within its 500 ps budget, to ctl_idle's register; hold +3.7 ps at FF in every mode from u_history_bank_2's read address register to the macro's raddr_in[2], a register file input, above the hold stage's trigger of 3 ps, so that stage added nothing. Shift and capture have 3.4 ns or more of setup.
+- Top (t10), func and bist: setup +26.2 ps at SS from the input dst_ready, whose budget leaves 500 ps of the period outside the block, to the enable of clock gate _26886_; hold +6.1 ps at FF from u_engine0/out_data[3] to g_pair[0].egress_data[3], an engine output into a spine register, where the hold stage repaired to its margin of 6 ps. Shift and capture: setup +319.1 ps at SS from core_rst_n, which a set_max_delay of 1 ns bounds, to the distributor's clock gate enable; hold +6.1 ps at FF on the same egress hop.
+
+make signoff
+------------
+
+At f96433f (runs/signoff.csv holding both levels' recorded figures, signoff/pending without the rows of the misses that these runs closed), ``make signoff`` in the run's checkout found every result up to date and ran ``signoff run`` on the engine and on the top without ``--record``, then the own checks, in 42 minutes 29 seconds (release/make_signoff.txt, release/own_checks_t10.txt):
+
+- cce_engine: SIGNOFF PASS, 30 checks passing, record among them (22 of 22 items: every recorded figure measured again and within its tolerance); setup +28.3 ps, hold +3.7 ps.
+- cce_top: SIGNOFF PASS, 31 checks passing, record (23 of 23 items) and levels among them; setup +26.2 ps, hold +6.1 ps, DRC clean in 130 windows.
+- make check-physical: 7 of 7 at the engine and 9 of 9 at the top.
+- make flat-timing: every mode passes at SS and FF, setup +26.2 ps and hold +3.7 ps (the engines' own paths); the views agree with flat timing within 1.98 ps at SS (inputs +0.87 to +1.98 ps, outputs -1.42 to -0.09 ps) and 0.98 ps at FF at all 1,288 engine ports, ctl_idle among them.
+- make scan-sim (every chain at its traced length), reset-sim (every control output known), bist-sim (37 of 37 macros within 3,554 core cycles), check-bist-mux (1,296 engine and 104 top macro inputs, one AO22 each, read data clean) and check-pin-order (325 and 683 pins) pass.
+
+On t10's final netlists, beside the runs above: make bist-faults passes 50 of 50 cases, each fault setting its own macro's fail bit alone within 3,554 core cycles, and make scan-capture finds no difference from the scan-stage netlists in 24,361 registers over 32 loads, 144 of 178 clock gates opened (release/own_checks_t10_netsim.txt). t10a's own checks are in release/own_checks_t10a.txt.

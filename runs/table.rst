@@ -158,3 +158,35 @@ Slack is the worst at SS for setup and at FF for hold, in ns, over the four mode
      - 0
      - 0 (router); 0 (DRC deck, 130 windows)
      - 3,898 (cells, final)
+   * - :doc:`release` (t9)
+     - hold stage on t8's ECO database (trial), signoff slack, electrical, clocks, routing
+     - +0.0375 (flow)
+     - 0
+     - +0.0045 (signoff)
+     - 0
+     - 0 (router)
+     - not measured (t8's cells and 132 buffers)
+   * - :doc:`release` (e6)
+     - engine final, whole signoff with --record and again in make signoff (make, from an empty build folder): SIGNOFF PASS
+     - +0.0283
+     - 0
+     - +0.0037
+     - 0
+     - 0 (router); 0 (DRC deck, 36 windows)
+     - 4,772 (cells, final)
+   * - :doc:`release` (t10a)
+     - top final, whole signoff with --record: SIGNOFF FAIL on drc (40 V1.M1.EN.1 markers)
+     - +0.0257
+     - 0
+     - +0.0060
+     - 0
+     - 0 (router); 40 (DRC deck, 130 windows)
+     - 3,917 (cells, final)
+   * - :doc:`release` (t10)
+     - top final from its ECO, whole signoff with --record and again in make signoff: SIGNOFF PASS
+     - +0.0262; flat +0.0262
+     - 0
+     - +0.0061; flat +0.0037 (inside the engines)
+     - 0
+     - 0 (router); 0 (DRC deck, 130 windows)
+     - 3,917 (cells, final)
