@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of magelang-cce is the hard block cce_top with its hardened partition cce_engine, built by make at eight threads from an empty build folder (engine run e6, top run t10; the run record is runs/release.rst) and signed off by ``signoff run --release`` at both levels. The release commit is the one tagged v1.0.
+Release 1.0 of magelang-cce is the hard block cce_top with its hardened partition cce_engine, built by make at eight threads from an empty build folder (engine run e6, top run t10; the run record is runs/release.rst) and signed off by ``signoff run --release`` at both levels. The release commit is b9f4542, tagged v1.0: there ``signoff run --release`` ends SIGNOFF PASS at both levels (runs/release/signoff_release.txt).
 
 Hand-off set
 ------------

@@ -23,7 +23,7 @@ The views' check arcs are tables over the input's slew, measured at a set of sle
 Engine run e6
 -------------
 
-``make`` of the engine's stages in a checkout of its own with build/ linked to an empty folder: synthesis to detailed routing at ad4e84d, then one make from the ECO to the hand-off text, started at 6f67067, whose checkout moved to 752c177 during the ECO, so that the hold stage, final stage, views, GDS and hand-off text ran with 752c177's scripts. The scripts of every stage that ran are the same at 752c177 (git diff ad4e84d 752c177 touches the hold stage, the final stage, the views and the top's settings only), at eight threads. 57 minutes from synthesis to the hand-off text; detailed routing 18 minutes.
+``make`` of the engine's stages in a checkout of its own with build/ linked to an empty folder: synthesis to detailed routing at ad4e84d, then one make from the ECO to the hand-off text, started at 6f67067, whose checkout moved to 752c177 during the ECO, so that the hold stage, final stage, views, GDS and hand-off text ran with 752c177's scripts. The scripts of every stage that ran are the same at 752c177 (git diff ad4e84d 752c177 touches only the hold stage and its Makefile rule, the final stage, the views and a comment in the top's settings), at eight threads. 57 minutes from synthesis to the hand-off text; detailed routing 18 minutes.
 
 - Tree: 26 leaf buffers moved to the middle of their registers, and the wide leaves of the gated H-trees split (flow/leaf_split.tcl); the tree stage read setup +36.9 ps and hold +13.6 ps on its estimate.
 - Global route: setup +7.2 ps and hold +8.9 ps after repair, no overflow.
@@ -49,7 +49,7 @@ make of the top's stages in the same checkout and build folder, against e6: synt
 
 t10a's whole sign-off run, ``signoff run signoff/cce_top.toml --record -j 8`` at d942c7d (hand-off views renewed from t10a), ended SIGNOFF FAIL with 29 checks passing, in 18 minutes (release/signoff_t10a_record.txt): setup +25.7 ps at SS and hold +6.0 ps at FF over every mode and corner, clocks, electrical, LVS, IR drop (1.31% on VSS), routing, gatesim 24 of 24, coverage, mutants 27 of 30 and 17 of 20, levels (e6's run), power 340.6 mW. drc failed on 40 V1.M1.EN.1 markers in the 130 sampled windows, 39 of them at clock gates in the spine.
 
-The markers: each is a V1 cut whose M1 is no wider than the cut, at a clock gate's 18 nm M1 pin, and every one belongs to the via definition via1_2_120_18_1_3_36_36_2_1. That definition was made by the supply via step (flow/via_supply.tcl) in the ECO, which cut a supply via1 array that the route stage had already trimmed to two cuts down to one. It then stood among the block's via definitions when the ECO routed every net again, and the detailed router took it up for pin access: final.def of t10a places it 12,766 times. The route stage of t10a and every stage of e6 cut no array below two cuts (e6: 46 arrays to two in its route stage and none in its ECO; t10a: 46 to two in its route stage). An array that a trim would leave with one cut is now taken out whole (9ff7cf1).
+The markers: the list puts 39 of the 40 on clock gates (ICGx1) and one on an AND2x6. The three read in t10a's GDS were each a V1 cut of the via definition via1_2_120_18_1_3_36_36_2_1, whose M1 is no wider than its cut, on a clock gate's 18 nm M1 pin. That definition was made by the supply via step (flow/via_supply.tcl) in the ECO, which cut a supply via1 array that the route stage had already trimmed to two cuts down to one. It then stood among the block's via definitions when the ECO routed every net again, and the detailed router took it up for pin access: final.def of t10a places it 12,766 times. The route stage of t10a and every stage of e6 cut no array below two cuts (e6: 46 arrays to two in its route stage and none in its ECO; t10a: 46 to two in its route stage). An array that a trim would leave with one cut is now taken out whole (9ff7cf1).
 
 Because that change reaches no stage of e6 and not t10a's route stage, those results stand: the top's ECO database and everything after it were moved out of the build folder, the changed scripts were given a time before the engine's results in the run's checkout, and make built the top again from its ECO at 9ff7cf1 (t10). A clean checkout builds every stage afresh; the stages that were kept would come out the same, since the branch that changed is not taken in them.
 
@@ -84,3 +84,12 @@ At f96433f (runs/signoff.csv holding both levels' recorded figures, signoff/pend
 - make scan-sim (every chain at its traced length), reset-sim (every control output known), bist-sim (37 of 37 macros within 3,554 core cycles), check-bist-mux (1,296 engine and 104 top macro inputs, one AO22 each, read data clean) and check-pin-order (325 and 683 pins) pass.
 
 On t10's final netlists, beside the runs above: make bist-faults passes 50 of 50 cases, each fault setting its own macro's fail bit alone within 3,554 core cycles, and make scan-capture finds no difference from the scan-stage netlists in 24,361 registers over 32 loads, 144 of 178 clock gates opened (release/own_checks_t10_netsim.txt). t10a's own checks are in release/own_checks_t10a.txt.
+
+Release 1.0
+-----------
+
+At b9f4542, which added this record's earlier sections and the documents to f96433f and changed no input of the flow or of signoff's checks, ``signoff run signoff/cce_engine.toml --release -j 8`` and then ``signoff run signoff/cce_top.toml --release -j 8`` ran on the same results (release/signoff_release.txt): cce_engine SIGNOFF PASS, 30 checks passing, in 14 minutes; cce_top SIGNOFF PASS, 31 checks passing, in 19 minutes. b9f4542 is tagged v1.0. ``make handoff`` then built the whole hand-off set into build/handoff from these results (GDS of the top 90.1 MB and of the engine 52.3 MB, netlists 4.9 and 6.5 MB, SPEF 46.6 and 70.6 MB a corner, and the text views, which the rebuilt check compares with handoff/).
+
+From an empty build folder, make took 57 minutes for the engine and 58 for the top (scan insertion to the hand-off text), and make signoff 42 minutes for both whole runs and the own checks, at eight threads on 15 cores. A clean clone of b9f4542 passed .ci/run (make ci) with an empty HOME, 8 steps of 8, in 14 minutes.
+
+What this pass did not do: it did not build every stage in one make from an empty folder at one commit, since the engine's stages and the top's stages before its ECO were kept when the supply via step changed (above); the read-back of the handed-off constraints against signoff's slack was not repeated; the two surviving top mutants that runs/function_checks.rst lists as not analysed were not analysed.
