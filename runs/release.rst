@@ -88,7 +88,7 @@ On t10's final netlists, beside the runs above: make bist-faults passes 50 of 50
 Release 1.0
 -----------
 
-At b9f4542, which added this record's earlier sections and the documents to f96433f and changed no input of the flow or of signoff's checks, ``signoff run signoff/cce_engine.toml --release -j 8`` and then ``signoff run signoff/cce_top.toml --release -j 8`` ran on the same results (release/signoff_release.txt): cce_engine SIGNOFF PASS, 30 checks passing, in 14 minutes; cce_top SIGNOFF PASS, 31 checks passing, in 19 minutes. b9f4542 is tagged v1.0. ``make handoff`` then built the whole hand-off set into build/handoff from these results (GDS of the top 90.1 MB and of the engine 52.3 MB, netlists 4.9 and 6.5 MB, SPEF 46.6 and 70.6 MB a corner, and the text views, which the rebuilt check compares with handoff/).
+At b9f4542, which added to f96433f only this record's earlier sections, the excerpts and the documents, ``signoff run signoff/cce_engine.toml --release -j 8`` and then ``signoff run signoff/cce_top.toml --release -j 8`` ran on the same results (release/signoff_release.txt): cce_engine SIGNOFF PASS, 30 checks passing, in 14 minutes; cce_top SIGNOFF PASS, 31 checks passing, in 19 minutes. b9f4542 is tagged v1.0. ``make handoff`` then built the whole hand-off set into build/handoff from these results (GDS of the top 90.1 MB and of the engine 52.3 MB, netlists 4.9 and 6.5 MB, SPEF 46.6 and 70.6 MB a corner, and the text views, which the rebuilt check compares with handoff/).
 
 From an empty build folder, make took 57 minutes for the engine and 58 for the top (scan insertion to the hand-off text), and make signoff 42 minutes for both whole runs and the own checks, at eight threads on 15 cores. A clean clone of b9f4542 passed .ci/run (make ci) with an empty HOME, 8 steps of 8, in 14 minutes.
 
