@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - scan_en passing through a scan flip-flop at the port drops scan enable for a cycle during shift.
      - high
      - scan_en and test_mode are buffered, not registered, and held by case analysis.
-     - scan shift simulation of every chain (not yet run)
+     - scan shift simulation of every chain: make scan-sim on the final netlists of e6 and t10, in make signoff (runs/release.rst)
    * - DR-4
      - A BIST start with chunks in flight overwrites history, the FIFOs and the offset table.
      - high
@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - A cut across the spine carries four 128-bit buses and overflows its tracks.
      - medium
      - One shared ingress bus and one egress bus per pair of engines.
-     - global route of the top (not yet run)
+     - global route of the top with no overflow (top run t10, runs/release.rst)
    * - DR-13
      - The wrapper register makes ingress five cycles, not four.
      - low
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - A clock gate whose enable is a reset-cleared valid never passes the clock during reset.
      - low
      - The gate wrapper forces its enable on while its domain's reset is asserted.
-     - four-state simulation after reset (not yet run)
+     - four-state simulation after reset: make reset-sim on the final netlists of e6 and t10, in make signoff (runs/release.rst)
    * - DR-15
      - A decompress descriptor of length 0 sends no beat, so its engine never starts.
      - low
@@ -96,7 +96,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - Hold repair on about 1,300 macro inputs per engine, and four banks do not fit a column with 10 um halos.
      - low
      - Halos of a few microns set by script, and room for hold buffers on each column's pin side.
-     - hold at FF after the clock tree (not yet run)
+     - hold at FF in signoff's slack check of e6 (+3.7 ps, 59 hold buffers on macro inputs) and t10 (runs/release.rst)
    * - R2-1
      - During a fill drain stalled by dst_ready, the next chunk's decoder passes its first KiB and reads back-references that the copy does not hold.
      - high
@@ -210,8 +210,8 @@ The plan was reviewed against the requirements before design work began, and aga
    * - R4-11
      - An engine output left by placement behind a BUFx2 41 um from its pin (ctl_idle) was taken for port-buffered. Through the engine's views the top read its load up to 8.7 ps apart from flat timing; with the buffer sized up to BUFx4 alone, still 6.1 ps at FF and 4.9 ps at SS, where every output behind a buffer at its pin agreed within 1.6 ps.
      - medium
-     - A buffer that alone drives an output is sized up to the port buffer where weaker and moved to the pin (flow/port_buffers.tcl). The move is not yet in a routed engine.
-     - the view-against-flat comparison of make flat-timing on e4 and t8 (runs/rebuild.rst), failing on ctl_idle
+     - A buffer that alone drives an output is sized up to the port buffer where weaker and moved to the pin (flow/port_buffers.tcl). The move is in engine run e6, where every engine output, ctl_idle among them, agrees with flat timing within 1.42 ps at SS and 0.98 ps at FF.
+     - the view-against-flat comparison of make flat-timing on e4 and t8 (runs/rebuild.rst), failing on ctl_idle, and on e6 and t10 in make signoff, passing (runs/release.rst)
    * - R4-12
      - The leaves of a clock gate's H-tree held registers over boxes of up to 63 um of half perimeter, and the leaf moves passed over leaves with a dummy load: 75 ps of clock slew at TT against 60 ps behind them. Moving such leaves in the ECO, after its extraction, cost 7.5 ps of hold.
      - medium
