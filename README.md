@@ -58,7 +58,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests and the check that the bench cases are current, the file-list lint, the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the flow of cce_engine through placement with its constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on both levels. It closes with a count of passed and failed steps, and took 18 minutes on 15 cores from a clean clone (39 minutes beside other runs).
+It runs the reference model's tests and the check that the bench cases are current, the file-list lint, the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the flow of cce_engine through placement with its constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on both levels. It closes with a count of passed and failed steps, and took 14 minutes on 15 cores from a clean clone of b9f4542, beside the release runs.
 
 Other targets:
 
