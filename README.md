@@ -4,7 +4,7 @@ magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MH
 
 ![Final top: four engine partitions beside the spine](runs/release/final_t10.png)
 
-**Signed off at both levels.** Engine run e6 and top run t10 were built by make at the pinned eight threads in one build folder that started empty (runs/release.rst). Each level's whole `signoff run` ends SIGNOFF PASS: first with `--record` (engine 29 checks, top 30), and again in `make signoff` at f96433f without it, where the record check compares with those figures and the own checks follow (flat timing of both levels in every mode, the view comparison, the scan, reset and BIST netlist simulations, the BIST multiplexer trace, the physical checks and the pin order). Setup is +28.3 ps in the engine and +26.2 ps in the top at SS, hold +3.7 and +6.1 ps at FF, DRC clean in the sampled windows, IR drop 0.95% and 1.31%, clock slew within 60 ps and port skew within 55.6 ps at both levels. The top's first build (t10a) failed DRC on a one-cut supply via that the router took up for pin access; the supply via step was mended and the top built again from its ECO, with the engine's stages and the top's earlier ones kept, since the change reaches none of them (runs/release.rst says how); one uninterrupted make from an empty build folder at a single commit has not been run since. Open: review row R3-5 (the same-word rule costs 3.0% of the workload's compressed size on the reference model), a functional change left for after the release, and the items under Known limits in doc/integration.rst. `signoff run --release` passes at both levels on commit b9f4542, tagged v1.0; the release note is doc/release_notes.rst.
+**Signed off at both levels.** Engine run e6 and top run t10 were built by make at the pinned eight threads in one build folder that started empty (runs/release.rst). Each level's whole `signoff run` ends SIGNOFF PASS: first with `--record` (engine 29 checks, top 30), and again in `make signoff` at f96433f without it, where the record check compares with those figures and the own checks follow (flat timing of both levels in every mode, the view comparison, the scan, reset and BIST netlist simulations, the BIST multiplexer trace, the physical checks and the pin order). Setup is +28.3 ps in the engine and +26.2 ps in the top at SS, hold +3.7 and +6.1 ps at FF, DRC clean in the sampled windows, IR drop 0.95% and 1.31%, clock slew within 60 ps and port skew within 55.6 ps at both levels. The top's first build (t10a) failed DRC on a one-cut supply via that the router took up for pin access; the supply via step was mended and the top built again from its ECO, with the engine's stages and the top's earlier ones kept, since the change reaches none of them (runs/release.rst says how); one uninterrupted make from an empty build folder at a single commit has not been run since. signoff/pending lists that, R3-5 and the constraints' read-back, each with its figure and cause. Open: review row R3-5 (the same-word rule costs 3.0% of the workload's compressed size on the reference model), a functional change left for after the release, and the items under Known limits in doc/integration.rst. `signoff run --release` passes at both levels on commit b9f4542, tagged v1.0; the release note is doc/release_notes.rst.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -43,6 +43,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | BIST per macro, netlist | each macro's fault sets its own fail bit alone, within 20,000 cycles | 50 of 50 cases (37 single-cell faults, 8 stuck-at cases, 4 address faults), 3,554 cycles each | met | `make bist-faults` on the final netlists of e6 and t10 | b0f8a07 |
 | scan capture, netlist | every chain captures as on the scan-stage netlist | 24,361 registers in 59 chains over 32 loads, no difference; 144 of 178 clock gates opened by the loads | met | `make scan-capture` on the final netlists of e6 and t10 | b0f8a07 |
 | electrical, both levels | slew and capacitance limits | met at every corner and mode | met | whole runs of e6 and t10 (make signoff) | f96433f |
+| same-word rule (design review, R3-5) | | drops 3.9% of the workload's candidates, 3.0% of its compressed size (reference model) | open, a functional change after the release (signoff/pending) | reference model on the workload | b68ca17 |
 | ingress and egress latency | 5 and 6 cycles | 5 and 5, RTL assertions in every bench run | within | `signoff run signoff/cce_top.toml --only design,bench` | b68ca17 |
 
 
