@@ -43,7 +43,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | BIST per macro, netlist | each macro's fault sets its own fail bit alone, within 20,000 cycles | 50 of 50 cases (37 single-cell faults, 8 stuck-at cases, 4 address faults), 3,554 cycles each | met | `make bist-faults` on the final netlists of e6 and t10 | b0f8a07 |
 | scan capture, netlist | every chain captures as on the scan-stage netlist | 24,361 registers in 59 chains over 32 loads, no difference; 144 of 178 clock gates opened by the loads | met | `make scan-capture` on the final netlists of e6 and t10 | b0f8a07 |
 | electrical, both levels | slew and capacitance limits | met at every corner and mode | met | whole runs of e6 and t10 (make signoff) | f96433f |
-| same-word rule (design review, R3-5) | | drops 3.9% of the workload's candidates, 3.0% of its compressed size (reference model) | open, a functional change after the release (signoff/pending) | reference model on the workload | b68ca17 |
+| same-word rule (design review, R3-5) | | drops 3.9% of the workload's candidates, 3.0% of its compressed size (reference model) | open, a functional change after the release (signoff/pending) | reference model on the workload (design review, R3-5) | 21e628a |
 | ingress and egress latency | 5 and 6 cycles | 5 and 5, RTL assertions in every bench run | within | `signoff run signoff/cce_top.toml --only design,bench` | b68ca17 |
 
 
