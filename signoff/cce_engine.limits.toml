@@ -25,3 +25,14 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 13250
+
+# release 1.1, area recovery: standard-cell area at most 4,700 um2 (4,772.2 in release 1.0, of which 178.5 are
+# 2,449 hold buffers), and the logic's power, the macros apart, not above release 1.0's 10.39 mW
+[[goal]]
+figure = "cell_area_um2"
+max = 4700
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 10.40

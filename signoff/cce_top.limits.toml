@@ -68,3 +68,15 @@ min = 15.0
 [[goal]]
 figure = "die_area_um2"
 max = 63900
+
+# release 1.1, area recovery: standard-cell area at most 3,650 um2 (3,916.7 in release 1.0, of which 575.8 are
+# 7,898 hold buffers), and the top's own logic power, the engines and the offset table apart, not above
+# release 1.0's 5.35 mW
+[[goal]]
+figure = "cell_area_um2"
+max = 3650
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 5.36
