@@ -33,10 +33,10 @@ The first mutant run of the top (commit 4e2b50e) left eight survivors. The bench
      - equivalent: the count only takes 0 to 4, and the compare against 4 gives the same answer
    * - management reset stuck in the test-mode bypass of the register crossing's synchronizer
      - only in test mode, which no bench run enters
-   * - bucket_update arrival stuck at 1
-     - not analysed yet
+   * - bucket_update arrival stuck at 1 in the enable of older_valid
+     - a stall gives the older bypass entry the valid bits of the newer one while it keeps its own row and bucket. A bank that the older group left idle holds row 0 there, so the next lookup of row 0 takes a bucket that was never written and loses that row's entries, and the tokens then depend on the stall, against the specification's Stalls section. With the mutant in all four engines the top's bench fails in mode_switch and rates, but in engine 3 alone it meets row 0 twice and neither time changes a token. The compress unit bench fails on it in five of its eight runs, and its row_zero runs (the row_zero kind of tests/unit/compress/make_cases.py, run by tests/unit/compress/run.sh) plant the case every 11 groups and fail under input stalls, a full FIFO and both
    * - decoder current_has_upper stuck at 0
-     - not analysed yet
+     - costs cycles, never data. A straddling first group whose upper word was read ahead from history reads it again, from the copy in the output FIFO macro when its bank is in the drain's pair. That read takes the port from the next token's read-ahead, and a later group then waits a cycle with both words in the drain's pair although the drain read a beat in the cycle before, against the rule in the specification's Decode during a drain section. In the top's bench the upper word is read ahead 41 to 60 times an engine, in the dst_stall and rates runs that hold the far_fill chunks, and with the mutant in all four engines no run's cycle count or figure changes. The decoder unit bench (tests/unit/engine/tb_decoder.sv, run by tests/unit/engine/run.sh) fails on it in five of its seven runs, on the chunks of one-group straddling matches, and the engine unit bench in two of its six
 
 The engine's draw first missed the bar by one mutant (25 of 30). The far_fill case, 64 decompress chunks whose back-references reach 33 to 4095 bytes and mostly straddle two history words, laid out so every engine decodes one during each drain, was then added to the rates run (which must decode it as fast as text fill) and to the dst_stall run (with the destination ready on 70% of cycles). It caught the decoder's read-ahead word select and its first-group flag, for 26 of 30 and 18 of 20 in control logic (commit 7dc5415).
 

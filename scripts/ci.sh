@@ -30,6 +30,10 @@ flow=$!
 
 step model python3 tests/model/run.py
 step files make check-files
+step unit_compress sh tests/unit/compress/run.sh
+step unit_engine sh tests/unit/engine/run.sh
+step unit_top sh tests/unit/top/run.sh
+step unit_memories bash tests/unit/run_memtest.sh
 step top_function signoff run signoff/cce_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/cce_top
 step engine_function signoff run signoff/cce_engine.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/cce_engine
 

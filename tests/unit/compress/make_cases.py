@@ -74,6 +74,34 @@ def zeros(generator):
     return bytes(cce_model.CHUNK_BYTES)
 
 
+# row 0 after an idle bank
+# one value that hashes to row 0 of bank 0 recurs every 11 groups. ahead of each repeat, group g-1 leaves
+# bank 0 unused and group g takes it at another row, so a stall between g and g+1 meets a bypass entry
+# for row 0 that was never written, and g+1 must still find the earlier repeat in the bank.
+# the spacing is odd because input stalls fall between groups of one parity only.
+
+def bank_rows(data, group):
+    return [cce_model.hash(bytes(data[4 * group + i:4 * group + i + 4]))[:2] for i in range(4)]
+
+
+def row_zero(generator):
+    data = bytearray(random_bytes(generator))
+    while True:
+        value = bytes(generator.randrange(256) for _ in range(4))
+        if cce_model.hash(value)[:2] == (0, 0):
+            break
+    data[64:68] = value
+    for group in range(40, cce_model.GROUPS - 2, 11):
+        data[4 * group + 4:4 * group + 8] = value
+        while True:
+            data[4 * group - 4:4 * group + 4] = bytes(generator.randrange(256) for _ in range(8))
+            before = bank_rows(data, group - 1)
+            owner = next((row for bank, row in bank_rows(data, group) if bank == 0), None)
+            if all(bank != 0 for bank, _ in before) and owner not in (None, 0):
+                break
+    return bytes(data)
+
+
 KINDS = {
     "zeros": zeros,
     "random": random_bytes,
@@ -84,6 +112,7 @@ KINDS = {
     "strided": strided,
     "long_period": long_period,
     "mixed": mixed,
+    "row_zero": row_zero,
 }
 
 

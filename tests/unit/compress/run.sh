@@ -29,23 +29,39 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   "$root/rtl/cce_compress.sv" "$root/tests/unit/compress/tb_compress.sv" > "$build/verilator.log"
 
 failed=0
+
+run_cases() {
+  cases=$1
+  count=$2
+  run=$3
+  arguments="+cases=$build/$cases +chunks=$count"
+  for item in $run; do
+    arguments="$arguments +$item"
+  done
+  log="$build/$cases/$(echo "$run" | tr ' =' '_-').log"
+  "$build/obj/tb_compress" $arguments > "$log" 2>&1 || true
+  if grep -q "^BENCH PASS" "$log" && ! grep -qE "^BENCH FAIL|^ERROR|Assertion failed|%Error" "$log"; then
+    echo "pass: $cases $run"
+  else
+    echo "FAIL: $cases $run (see $log)"
+    failed=1
+  fi
+}
+
 # 1024 groups, 8 steps of own reads ahead of group 0, 9 stages and the last word
 for run in "full_percent=0 write_mode=0 max_cycles=1043" "full_percent=30 write_mode=0 seed=2" \
            "full_percent=0 write_mode=1 seed=3" "full_percent=0 write_mode=2 seed=4" \
            "full_percent=0 write_mode=3 seed=5" "full_percent=50 write_mode=3 seed=6" \
            "full_percent=90 write_mode=1 seed=7" "full_percent=20 write_mode=3 seed=8 reset_chunk=6 reset_cycles=700"; do
-  arguments="+cases=$build/cases +chunks=$chunks"
-  for item in $run; do
-    arguments="$arguments +$item"
-  done
-  log="$build/$(echo "$run" | tr ' =' '_-').log"
-  "$build/obj/tb_compress" $arguments > "$log" 2>&1 || true
-  if grep -q "^BENCH PASS" "$log" && ! grep -qE "^BENCH FAIL|^ERROR|Assertion failed|%Error" "$log"; then
-    echo "pass: $run"
-  else
-    echo "FAIL: $run (see $log)"
-    failed=1
-  fi
+  run_cases cases "$chunks" "$run"
+done
+
+# stalls between a bucket write and the next group's lookup of row 0
+# input stalls alone, full FIFO alone, then both
+python3 "$root/tests/unit/compress/make_cases.py" "$build/row_zero" --seed "$seed" --kinds row_zero,row_zero $ways_option \
+  > "$build/row_zero.log"
+for run in "full_percent=0 write_mode=2 seed=9" "full_percent=40 write_mode=0 seed=10" "full_percent=20 write_mode=3 seed=14"; do
+  run_cases row_zero 2 "$run"
 done
 # four-state run of the first chunks in Icarus
 if ! iverilog -g2012 -o "$build/tb_compress.vvp" -s tb_compress \
