@@ -45,6 +45,27 @@ The block has one supply, VDD and VSS. Its M8 and M9 carry only the supply mesh:
 
 The drops of the two levels add, so the 3% limit of the specification is shared as 1% inside the engine and 2% in the top. The figures are signoff's static analysis at 0.70 V with the power of the bench's workload.
 
+The power figures count the macros at their Liberty models' power under the workload plus the specification's allowance of 3 mW for each 128x64 and 1 mW for the 32x46, which signoff adds to each instance. At the top, each engine counts as a macro at its own run's whole power. The drop analysis uses the same power, which lies above the allowance alone (27 mW an engine), so its figures are on the safe side of the specification's basis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - total
+     - macros
+     - logic
+     - run
+   * - cce_engine, one copy
+     - 82.3 mW
+     - 71.9 mW, nine 128x64 at 5.0 mW of model power and 3.0 mW of allowance each
+     - 10.4 mW
+     - e6
+   * - cce_top
+     - 340.6 mW
+     - 335.3 mW, four engines at 82.3 mW and the offset table at 6.0 mW
+     - 5.4 mW
+     - t10
+
 .. list-table::
    :header-rows: 1
 
@@ -257,7 +278,7 @@ Known limits
 
 Both levels are signed off: engine run e6 and top run t10 end SIGNOFF PASS in every check that applies (runs/release.rst). These limits of the block and of its sign-off remain:
 
-- The register files have a typical view only, so every timing figure through a macro is an estimate under a 10% derate, and their power is the specification's budget for a macro.
+- The register files have a typical view only, so every timing figure through a macro is an estimate under a 10% derate, and their power is their model's under the workload plus the specification's allowance for a macro (Supply above).
 - The kit has no LVS deck: signoff traces the GDS's metal and vias to the cells' pins and extracts no device. It has no antenna rules either, so no antenna check ran.
 - The DRC deck ran on sampled windows: 36 of the engine's 153 and 130 of the top's 646, drawn by signoff's default seed. The other windows were not run.
 - The IR figures are static, at the bench workload's power, with the supplies ideal at the engine's M6 pins and at the top's bump points.

@@ -471,7 +471,7 @@ The block is a rectangle about 1.8 times as tall as it is wide, because the fabr
 
 Partition. All the engine's signal pins are on its east edge, on M4 and M6, in one order: ingress pins low, egress pins high, and test and control between, so data enter each engine from below and leave above, as they cross the block from south to north. The four history banks stand in a column at the far (west) edge, placed MY so their pins face inwards. The four hash banks stand in a second column facing them, so the compare and address logic sits between the two columns. The encoder, packer, decoder, interface registers and BIST controller sit between the hash column and the pin edge, with the output FIFO near the egress pins. The macros block M1 to M4 only, so M5 and M6 cross them. Each column's pin side keeps room for the hold buffers that every macro input needs at FF, because the macro's hold time is 50 ps against a scan flip-flop and one multiplexer.
 
-Layers and power. Partitions route signals on M1 to M6, and the top on M1 to M7. M8 and M9 carry power only. The partition grid is M1 rails with M5 and M6 straps at a 5.4 um pitch, and its supply pins are the M6 straps. The top adds M7 straps that cross the partitions' M6 pins with a via at every crossing, and an M8 and M9 mesh fed from the bumps, since the four engines draw about 330 mW on 0.06 mm2. An engine's current spreads along its M6 pins, and the drop analysis feeds it in at their middle, so a VDD M7 strap of 0.544 um stands on each engine column's middle line, with VSS beside it, and the pairs repeat at 5.938 um, the 17th part of the distance between the two columns' middle lines. M8 pairs of 1.9 um repeat every 5.4 um, the pitch of the engines' supply pins, with the VDD strap over the VDD pins of both engine rows, which stand 0.54 um out of step. M9 carries one VDD and VSS pair of 1.9 um straps every 12.5 um, under the bumps, since M8 and M9 straps may be at most 2 um wide. The script places the M7 and M8 straps from the engines as placed. The offset table has M5, M6 and M7 straps of its own over its area. The static IR-drop limit of 3% is shared out as 1% inside a partition and 2% at the top, because the drops of the two levels add. For IR analysis each 128x64 macro counts as 3 mW and the 32x46 as 1 mW, so an engine's macros draw 27 mW.
+Layers and power. Partitions route signals on M1 to M6, and the top on M1 to M7. M8 and M9 carry power only. The partition grid is M1 rails with M5 and M6 straps at a 5.4 um pitch, and its supply pins are the M6 straps. The top adds M7 straps that cross the partitions' M6 pins with a via at every crossing, and an M8 and M9 mesh fed from the bumps, since the four engines draw about 330 mW on 0.06 mm2. An engine's current spreads along its M6 pins, and the drop analysis feeds it in at their middle, so a VDD M7 strap of 0.544 um stands on each engine column's middle line, with VSS beside it, and the pairs repeat at 5.938 um, the 17th part of the distance between the two columns' middle lines. M8 pairs of 1.9 um repeat every 5.4 um, the pitch of the engines' supply pins, with the VDD strap over the VDD pins of both engine rows, which stand 0.54 um out of step. M9 carries one VDD and VSS pair of 1.9 um straps every 12.5 um, under the bumps, since M8 and M9 straps may be at most 2 um wide. The script places the M7 and M8 straps from the engines as placed. The offset table has M5, M6 and M7 straps of its own over its area. The static IR-drop limit of 3% is shared out as 1% inside a partition and 2% at the top, because the drops of the two levels add. Each 128x64 macro is given 3 mW and the 32x46 1 mW for the drop analysis, so the allowance alone comes to 27 mW an engine. The sign-off tool adds that allowance to the power that each macro's own Liberty model gives under the workload, about 5 mW for a 128x64, so the power and drop figures count a 128x64 at about 8 mW and an engine's nine banks at about 72 mW. The drop analysis uses that sum, which lies above the allowance, because the tool can add to a model's power but not take it away. Logic power, the total less the macros, is reported apart.
 
 Rates
 -----
