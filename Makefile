@@ -81,10 +81,11 @@ engine-cts: $(BUILD)/cce_engine/cts.odb
 engine-grt: $(BUILD)/cce_engine/global_route.odb
 engine-route: $(BUILD)/cce_engine/route.odb
 
-$(BUILD)/cce_engine/cts.odb: $(BUILD)/cce_engine/place.odb $(SEQ_LIBS) $(FLOW_DIR)/cce_engine_cts.tcl $(FLOW_DIR)/leaf_moves.tcl $(FLOW_DIR)/leaf_split.tcl
+$(BUILD)/cce_engine/cts.odb: $(BUILD)/cce_engine/place.odb $(SEQ_LIBS) $(FLOW_DIR)/cce_engine_cts.tcl $(FLOW_DIR)/cce_engine_settings.tcl \
+	$(FLOW_DIR)/leaf_moves.tcl $(FLOW_DIR)/leaf_split.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/hold_repair.tcl
 	$(call STAGE,cce_engine,cce_engine_cts)
 
-$(BUILD)/cce_engine/global_route.odb: $(BUILD)/cce_engine/cts.odb $(FLOW_DIR)/cce_engine_grt.tcl
+$(BUILD)/cce_engine/global_route.odb: $(BUILD)/cce_engine/cts.odb $(FLOW_DIR)/cce_engine_grt.tcl $(FLOW_DIR)/hold_repair.tcl
 	$(call STAGE,cce_engine,cce_engine_grt)
 
 $(BUILD)/cce_engine/route.odb: $(BUILD)/cce_engine/global_route.odb $(FLOW_DIR)/cce_engine_route.tcl $(FLOW_DIR)/via_rules.tcl $(FLOW_DIR)/via_supply.tcl
@@ -98,12 +99,15 @@ top-final: $(BUILD)/cce_top/final.odb
 top-gds: $(BUILD)/cce_top/final.gds
 
 # the last misses on extracted wires are repaired on the routed database, and only the touched nets are routed again
-ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,eco.tcl load_split.tcl port_buffers.tcl supply_moves.tcl setup_swap.tcl slew_swap.tcl hold_swap.tcl via_rules.tcl via_supply.tcl)
+ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,eco.tcl hold_repair.tcl load_split.tcl port_buffers.tcl supply_moves.tcl setup_swap.tcl slew_swap.tcl hold_swap.tcl via_rules.tcl via_supply.tcl)
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(ECO_SCRIPTS)
 	$(call STAGE,$*,eco)
 
+# the engine's ECO reads its hold margin from the engine's settings
+$(BUILD)/cce_engine/eco.odb: $(FLOW_DIR)/cce_engine_settings.tcl
+
 # hold misses left on the ECO's own extraction are repaired with buffers, and only their nets routed again
-$(BUILD)/%/hold_eco.odb: $(BUILD)/%/eco.odb $(addprefix $(FLOW_DIR)/,eco_swapped.tcl apply_swaps.tcl hold_eco.tcl hold_swap.tcl via_rules.tcl)
+$(BUILD)/%/hold_eco.odb: $(BUILD)/%/eco.odb $(addprefix $(FLOW_DIR)/,eco_swapped.tcl apply_swaps.tcl hold_eco.tcl hold_repair.tcl hold_swap.tcl via_rules.tcl)
 	$(call STAGE,$*,eco_swapped)
 	$(call STAGE,$*,hold_eco)
 
@@ -188,7 +192,7 @@ pictures:
 # the engine is run whole before the top, whose check of the levels reads the engine's report. The own checks read
 # the final netlists and parasitics that signoff writes, and each runs even when another fails.
 SIGNOFF_JOBS := 8
-OWN_CHECKS := check-physical flat-timing scan-sim reset-sim bist-sim check-bist-mux
+OWN_CHECKS := check-physical flat-timing scan-sim reset-sim bist-sim check-bist-mux check-sdc-readback check-sdc-readback-case
 .PHONY: signoff signoff-engine signoff-top own-checks handoff
 
 signoff: signoff-top

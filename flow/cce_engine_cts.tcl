@@ -127,13 +127,13 @@ foreach inst [$block getInsts] {
 }
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_hold $cts_hold_margin 30
 
 # legalization
 # legalization moves some hold buffers by several microns, so hold is repaired once more on the legal placement.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_hold $cts_hold_margin 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose

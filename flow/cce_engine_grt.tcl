@@ -33,7 +33,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_hold 5 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
 check_placement -verbose

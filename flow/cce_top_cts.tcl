@@ -407,6 +407,13 @@ while {abs($lead - $insertion) > $step / 2} {
 puts [format "engine pins at %.1f ps at SS after %d balance buffers, %.1f ps ahead of the registers' mean" \
     $arrival $stages $lead]
 
+# scan chains by the built tree
+# the chains are walked again by leaf, in squares from the latest leaf to the earliest (flow/scan_restitch.tcl). The
+# scan ports lose their buffers with the old links and get them again here.
+source flow/scan_restitch.tcl
+source flow/port_buffers.tcl
+detailed_placement
+
 # constraints on the built tree
 # the port budgets count from the registers' mean arrival, which exists only now.
 estimate_parasitics -placement
@@ -417,19 +424,22 @@ report_stage tree
 report_engines
 
 # setup and hold repair
+# long nets are buffered here by length, as at global route, since the walk by leaf leaves longer scan links. Top
+# trial x3 left that to global route, where each repeater waits on an incremental reroute, and the step took 40
+# minutes instead of 7.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-repair_design
+repair_design -max_wire_length 120
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_hold $cts_hold_margin 30
 
 # legalization
 # legalization moves some hold buffers by several microns, so hold is repaired once more on the legal placement.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_hold $cts_hold_margin 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -37,7 +37,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 global_route -start_incremental
 repair_design -max_wire_length 120
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_hold 5 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
 
@@ -46,7 +46,7 @@ global_route -end_incremental -congestion_report_file $build/congestion.rpt
 # and the nets that legalization and rerouting change then missed hold by up to 15 ps at the scan enables.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_hold 5 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
 check_placement -verbose

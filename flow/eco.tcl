@@ -55,9 +55,9 @@ if {$structural} {
     repair_design -slew_margin 40
     repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,clone"
     # a level's settings may ask for more hold margin ahead of the reroute, where its paths move more once routed
-    set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 10}]
+    set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 5}]
     set hold_buffers [expr {[info exists eco_hold_buffer_percent] ? $eco_hold_buffer_percent : 2}]
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers
+    repair_hold $hold_margin $hold_buffers
 
     # only new, resized and supply-moved cells may move, so the cells as routed are locked around legalization. A
     # Vt swap keeps the footprint.

@@ -44,7 +44,7 @@ if {[sta::worst_slack -min -scene fast] >= $trigger} {
     }
     set pins_before {}
     global_route -start_incremental
-    repair_timing -hold -hold_margin $margin -max_buffer_percent 2
+    repair_hold $margin 2
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

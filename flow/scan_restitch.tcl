@@ -71,8 +71,14 @@ foreach port $ports {
 }
 
 # leaf order
-# leaves are taken in strips of 10 um from west to east, alternately up and down, and each leaf's registers in
-# strips of 2 um the same way.
+# a leaf's registers share one clock arrival, so a shift path between two of them needs no hold buffer, and one
+# that passes to a leaf clocked earlier needs none either. The leaves are taken by squares of 20 um, walked from west
+# to east in columns, alternately up and down, and within a square from the latest clock arrival at FF to the
+# earliest, so that only the step from one square to the next can meet a later clock. Each leaf's registers are
+# walked in strips of 2 um. The walk is then cut into chains of equal length. Top run t10 walked its chains by
+# location alone, and 3,326 of its 3,330 shift paths under the tree's hold margin passed between leaves against a
+# median skew of 36.9 ps. Sorting whole chains by arrival instead cost 45 mm of wire and overflowed the top's global
+# route (runs/hold_recovery.rst).
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -91,19 +97,48 @@ set leaves {}
 foreach inst $core {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
 }
+
+# each leaf's clock arrival at FF on the placement estimate, the mean over its registers
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc flow/$design.sdc
+set square [expr {20 * $dbu}]
 set leaf_entries {}
 dict for {name members} $leaves {
     set driver [[$block findNet $name] getFirstOutput]
     if {$driver eq "NULL"} {
         error "clock net $name has no driver"
     }
-    lappend leaf_entries [list {*}[centre [[$driver getInst] getBBox]] $name]
+    set sum 0.0
+    foreach inst $members {
+        set pin [get_pins -quiet "[$inst getName]/CLK"]
+        if {$pin eq ""} {
+            error "scan restitch: no clock pin found for [$inst getName]"
+        }
+        set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+    }
+    lassign [centre [[$driver getInst] getBBox]] x y
+    set column [expr {int($x / $square)}]
+    set row [expr {int($y / $square)}]
+    lappend leaf_entries [list $column [expr {$column % 2 ? -$row : $row}] [expr {$sum / [llength $members]}] $name]
 }
+# lsort is stable, so each sort keeps the order of the one before within its ties
+set leaf_entries [lsort -real -decreasing -index 2 $leaf_entries]
+set leaf_entries [lsort -integer -index 1 $leaf_entries]
+set leaf_entries [lsort -integer -index 0 $leaf_entries]
 set order {}
-foreach name [serpentine $leaf_entries [expr {10 * $dbu}]] {
+set later 0
+set previous ""
+foreach entry $leaf_entries {
+    lassign $entry column row arrival name
+    if {$previous ne "" && $arrival > $previous} {
+        incr later
+    }
+    set previous $arrival
     set entries [lmap inst [dict get $leaves $name] {list {*}[centre [$inst getBBox]] $inst}]
     lappend order {*}[serpentine $entries [expr {2 * $dbu}]]
 }
+puts "scan restitch: [llength $leaf_entries] leaves, $later steps to a leaf clocked later"
 set count [llength $core_ports]
 for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * [llength $order] / $count}]

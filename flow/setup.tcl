@@ -54,3 +54,6 @@ read_sdc flow/$design.sdc
 # clock nets are estimated on M5, where the tree is routed, instead of the platform's 51 ohm/um average.
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# hold repair
+source flow/hold_repair.tcl
