@@ -67,7 +67,11 @@ foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
     set later 0
     set later_20 0
     set largest 0.0
+    set length 0.0
     for {set i 1} {$i < [llength $members]} {incr i} {
+        set a [[lindex $members $i-1] getBBox]
+        set b [[lindex $members $i] getBBox]
+        set length [expr {$length + double(abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])) / [$block getDefUnits]}]
         if {[lindex $leaves $i] ne [lindex $leaves $i-1]} {
             incr changes
         }
@@ -81,9 +85,9 @@ foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
         set largest [expr {max($largest, $step)}]
     }
     set sorted [lsort -real $arrivals]
-    puts [format "chain %s: %d registers, %d leaves, %d leaf changes, arrival %.1f to %.1f ps (spread %.1f), %d steps later by over 0.5 ps, %d by over 20 ps, largest %.1f ps" \
+    puts [format "chain %s: %d registers, %d leaves, %d leaf changes, arrival %.1f to %.1f ps (spread %.1f), %d steps later by over 0.5 ps, %d by over 20 ps, largest %.1f ps, %.0f um from register to register" \
         $bterm [llength $members] [llength [lsort -unique $leaves]] $changes [lindex $sorted 0] [lindex $sorted end] \
-        [expr {[lindex $sorted end] - [lindex $sorted 0]}] $later $later_20 $largest]
+        [expr {[lindex $sorted end] - [lindex $sorted 0]}] $later $later_20 $largest $length]
 }
 if {$chains == 0} {
     puts "FAIL chain clocks: no chain found from the scan inputs"
