@@ -192,6 +192,8 @@ pictures:
 # the engine is run whole before the top, whose check of the levels reads the engine's report. The own checks read
 # the final netlists and parasitics that signoff writes, and each runs even when another fails.
 SIGNOFF_JOBS := 8
+# --record renews runs/signoff.csv, which the record check compares against, after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-physical flat-timing scan-sim reset-sim bist-sim check-bist-mux check-sdc-readback check-sdc-readback-case
 .PHONY: signoff signoff-engine signoff-top own-checks handoff
 
@@ -199,11 +201,11 @@ signoff: signoff-top
 	$(MAKE) own-checks
 
 signoff-engine: $(BUILD)/cce_engine/final.gds $(BUILD)/cce_engine/cce_engine_slow.lib
-	signoff run signoff/cce_engine.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_cce_engine.log; \
+	signoff run signoff/cce_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_cce_engine.log; \
 		test $${PIPESTATUS[0]} -eq 0
 
 signoff-top: signoff-engine $(BUILD)/cce_top/final.gds
-	signoff run signoff/cce_top.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_cce_top.log; \
+	signoff run signoff/cce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_cce_top.log; \
 		test $${PIPESTATUS[0]} -eq 0
 
 own-checks:
