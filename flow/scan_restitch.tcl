@@ -75,10 +75,9 @@ foreach port $ports {
 # that passes to a leaf clocked earlier needs none either. The leaves are taken by squares of 20 um, walked from west
 # to east in columns, alternately up and down, and within a square from the latest clock arrival at FF to the
 # earliest, so that only the step from one square to the next can meet a later clock. Each leaf's registers are
-# walked in strips of 2 um. The walk is then cut into chains of equal length. Top run t10 walked its chains by
-# location alone, and 3,326 of its 3,330 shift paths under the tree's hold margin passed between leaves against a
-# median skew of 36.9 ps. Sorting whole chains by arrival instead cost 45 mm of wire and overflowed the top's global
-# route (runs/hold_recovery.rst).
+# walked in strips of 2 um. Top run t10 walked its chains by location alone, and 3,326 of its 3,330 shift paths
+# under the tree's hold margin passed between leaves against a median skew of 36.9 ps. Sorting whole chains by
+# arrival instead cost 45 mm of wire and overflowed the top's global route (runs/hold_recovery.rst).
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -99,14 +98,14 @@ foreach inst $core {
 }
 
 # each leaf's clock arrival at FF on the placement estimate, the mean over its registers
+# the constraints set a variable named core of their own, so the registers are kept under another name
+set core_registers $core
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/$design.sdc
-set square [expr {20 * $dbu}]
-set leaf_entries {}
+set leaf_arrival {}
 dict for {name members} $leaves {
-    set driver [[$block findNet $name] getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {[[$block findNet $name] getFirstOutput] eq "NULL"} {
         error "clock net $name has no driver"
     }
     set sum 0.0
@@ -117,33 +116,76 @@ dict for {name members} $leaves {
         }
         set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
     }
-    lassign [centre [[$driver getInst] getBBox]] x y
-    set column [expr {int($x / $square)}]
-    set row [expr {int($y / $square)}]
-    lappend leaf_entries [list $column [expr {$column % 2 ? -$row : $row}] [expr {$sum / [llength $members]}] $name]
+    dict set leaf_arrival $name [expr {$sum / [llength $members]}]
 }
-# lsort is stable, so each sort keeps the order of the one before within its ties
-set leaf_entries [lsort -real -decreasing -index 2 $leaf_entries]
-set leaf_entries [lsort -integer -index 1 $leaf_entries]
-set leaf_entries [lsort -integer -index 0 $leaf_entries]
-set order {}
-set later 0
-set previous ""
-foreach entry $leaf_entries {
-    lassign $entry column row arrival name
-    if {$previous ne "" && $arrival > $previous} {
-        incr later
-    }
-    set previous $arrival
-    set entries [lmap inst [dict get $leaves $name] {list {*}[centre [$inst getBBox]] $inst}]
-    lappend order {*}[serpentine $entries [expr {2 * $dbu}]]
-}
-puts "scan restitch: [llength $leaf_entries] leaves, $later steps to a leaf clocked later"
+
+# regions
+# a level whose settings ask for bands first cuts its registers into bands of equal count by height, one a chain,
+# and walks each band alone, so that no link has to cross a block that fills the rows between two bands' registers.
+# Otherwise the whole walk is cut into chains of equal length.
 set count [llength $core_ports]
-for {set chain 0} {$chain < $count} {incr chain} {
-    set first [expr {$chain * [llength $order] / $count}]
-    set last [expr {($chain + 1) * [llength $order] / $count - 1}]
-    dict set chains [lindex $core_ports $chain] [lrange $order $first $last]
+set regions {}
+if {[info exists scan_bands] && $scan_bands} {
+    set keyed [lsort -integer -index 1 [lmap inst $core_registers {list {*}[centre [$inst getBBox]] $inst}]]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set band [lrange $keyed [expr {$chain * [llength $keyed] / $count}] [expr {($chain + 1) * [llength $keyed] / $count - 1}]]
+        lappend regions [lmap entry $band {lindex $entry 2}]
+    }
+} else {
+    lappend regions $core_registers
+}
+
+# the walk of each region
+set square [expr {20 * $dbu}]
+set later 0
+set walks {}
+foreach region $regions {
+    set groups {}
+    foreach inst $region {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set leaf_entries {}
+    dict for {name members} $groups {
+        if {[llength $regions] == 1} {
+            lassign [centre [[[[$block findNet $name] getFirstOutput] getInst] getBBox]] x y
+        } else {
+            set centres [lmap inst $members {centre [$inst getBBox]}]
+            set x [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 0}]] / [llength $centres]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 1}]] / [llength $centres]}]
+        }
+        set column [expr {int($x / $square)}]
+        set row [expr {int($y / $square)}]
+        lappend leaf_entries [list $column [expr {$column % 2 ? -$row : $row}] [dict get $leaf_arrival $name] $name]
+    }
+    # lsort is stable, so each sort keeps the order of the one before within its ties
+    set leaf_entries [lsort -real -decreasing -index 2 $leaf_entries]
+    set leaf_entries [lsort -integer -index 1 $leaf_entries]
+    set leaf_entries [lsort -integer -index 0 $leaf_entries]
+    set walk {}
+    set previous ""
+    foreach entry $leaf_entries {
+        lassign $entry column row arrival name
+        if {$previous ne "" && $arrival > $previous} {
+            incr later
+        }
+        set previous $arrival
+        set entries [lmap inst [dict get $groups $name] {list {*}[centre [$inst getBBox]] $inst}]
+        lappend walk {*}[serpentine $entries [expr {2 * $dbu}]]
+    }
+    lappend walks $walk
+}
+puts "scan restitch: [dict size $leaves] leaves in [llength $regions] regions, $later steps to a leaf clocked later"
+if {[llength $walks] == 1} {
+    set order [lindex $walks 0]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * [llength $order] / $count}]
+        set last [expr {($chain + 1) * [llength $order] / $count - 1}]
+        dict set chains [lindex $core_ports $chain] [lrange $order $first $last]
+    }
+} else {
+    for {set chain 0} {$chain < $count} {incr chain} {
+        dict set chains [lindex $core_ports $chain] [lindex $walks $chain]
+    }
 }
 
 # unstitching
