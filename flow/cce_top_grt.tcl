@@ -38,7 +38,9 @@ global_route -start_incremental
 repair_design -max_wire_length 120
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_hold 5 10
-detailed_placement
+# a repeater that repair puts on a net's route over an engine lies up to 40 um from the nearest row. The legalizer
+# looks 27 um far by default, and in top run t11 stopped on such repeaters (DPL-0036), so it may look 100 um far.
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
 
 # hold on the rerouted nets
@@ -47,7 +49,7 @@ global_route -end_incremental -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_hold 5 10
-detailed_placement
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
 check_placement -verbose
 global_connect
