@@ -39,9 +39,15 @@ foreach bterm [$block getBTerms] {
         }
         continue
     }
+    # hold repair after the tree can put a delay cell between a port and its first buffer, whose name is then taken
     set name [string map {[ _ ] _} [$bterm getName]]
-    set buffer [odb::dbInst_create $block $port_master port_buffer_$name]
-    set inner [odb::dbNet_create $block port_net_$name]
+    set suffix ""
+    set count 0
+    while {[$block findInst port_buffer_$name$suffix] ne "NULL" || [$block findNet port_net_$name$suffix] ne "NULL"} {
+        set suffix _[incr count]
+    }
+    set buffer [odb::dbInst_create $block $port_master port_buffer_$name$suffix]
+    set inner [odb::dbNet_create $block port_net_$name$suffix]
     set pin [$bterm getBBox]
     $buffer setLocation [$pin xCenter] [$pin yCenter]
     $buffer setPlacementStatus PLACED
