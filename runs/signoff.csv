@@ -7,18 +7,19 @@ cce_engine,bench_fill_bytes_per_cycle,15.574
 cce_engine,bench_incompressible_bytes_per_cycle,5.198
 cce_engine,bench_run_bytes_per_cycle,15.181
 cce_engine,bench_sustained_bytes_per_cycle,15.347
-cce_engine,cell_area_um2,4772.21
+cce_engine,cell_area_um2,4671.21
 cce_engine,core_area_um2,12593.2
 cce_engine,die_area_um2,13113.3
 cce_engine,excepted_endpoints,0
 cce_engine,exceptions,6
-cce_engine,hold_slack_ns,0.003736
+cce_engine,hold_slack_ns,0.005595
+cce_engine,logic_power_mw,10.3213
 cce_engine,period_ns,1.111
-cce_engine,power_mw,82.3308
-cce_engine,setup_slack_ns,0.028259
+cce_engine,power_mw,82.2561
+cce_engine,setup_slack_ns,0.076325
 cce_engine,synth_cells,31452
 cce_engine,timed_endpoints,44988
-cce_engine,wire_length_um,256046
+cce_engine,wire_length_um,257736
 cce_top,bench_bist_cycles,3554
 cce_top,bench_compress_2k_bytes_per_cycle,7.585
 cce_top,bench_cycles,69267

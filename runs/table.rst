@@ -190,3 +190,67 @@ Slack is the worst at SS for setup and at FF for hold, in ns, over the four mode
      - 0
      - 0 (router); 0 (DRC deck, 130 windows)
      - 3,917 (cells, final)
+   * - :doc:`hold_recovery` (x1)
+     - engine from e6's placement to its final database (trial): chains sorted by arrival, HB2xp67, margins of 5 ps
+     - +0.0390 (ECO's extraction)
+     - 0
+     - +0.0031 (ECO's extraction)
+     - 0
+     - not checked
+     - 4,647 (cells by the database's count, e6 4,761 on it)
+   * - :doc:`hold_recovery` (x2)
+     - top from t10's placement to global route (trial): chains sorted by arrival
+     - -1.0573 (global route estimate)
+     - -19.4
+     - -0.2933 (global route estimate)
+     - 24
+     - not routed
+     - not measured
+   * - :doc:`hold_recovery` (x3)
+     - top from t10's placement to global route (trial): leaves by squares, HB2xp67, margins of 5 ps
+     - -0.0226 (global route, repaired)
+     - -0.0226
+     - +0.0052 (global route, repaired)
+     - 0
+     - not routed
+     - not measured
+   * - :doc:`hold_recovery` (x4)
+     - top to global route (trial): chains as stitched at placement, HB2xp67, margins of 5 ps
+     - +0.0249 (global route, repaired)
+     - 0
+     - +0.0050 (global route, repaired)
+     - 0
+     - not routed
+     - not measured
+   * - :doc:`hold_recovery` (x5)
+     - top to global route (trial): as x3 with BUFx2; stopped on congestion after its hold repair
+     - -0.1314 (global route estimate)
+     - -0.1314
+     - -0.0277 (global route estimate)
+     - GRT-0116
+     - not routed
+     - not measured
+   * - :doc:`hold_recovery` (e7)
+     - engine final, make from an empty build folder, whole signoff with --record: SIGNOFF PASS
+     - +0.0763
+     - 0
+     - +0.0056
+     - 0
+     - 0 (router); 0 (DRC deck)
+     - 4,671 (cells, final)
+   * - :doc:`hold_recovery` (x6)
+     - top tree and global route with its chains in bands of height, and the engine's tree stage (trial): the engine's databases byte for byte e7's
+     - +0.0378 (top, tree stage)
+     - 0
+     - +0.0039 (top, tree stage)
+     - not judged (stopped)
+     - not routed
+     - not measured
+   * - :doc:`hold_recovery` (t11a to t11c)
+     - top of release 1.1: stopped twice at global route (DPL-0036) and once at the ECO (a taken port buffer name), each mended
+     - -0.1575 (t11c, first extraction)
+     - -0.2442
+     - -0.0006 (t11c, first extraction)
+     - 0
+     - routed, not checked
+     - not measured

@@ -1,0 +1,174 @@
+Hold recovery (release 1.1)
+===========================
+
+Release 1.0 closed hold at both levels with 17,694 BUFx2 hold buffers: 2,449 in engine run e6 (178.5 um2 of its 4,772.2 um2 of cells) and 7,898 in top run t10 (575.8 of 3,916.7 um2). This record reads where they came from on the databases of e6 and t10, names the causes, and gives the trials that decided the fixes of release 1.1. The reports were made by scripts/hold_paths.tcl (hold paths at FF by class, with the clock arrival at both registers), scripts/hold_summary.py (the same endpoints at two stages) and scripts/chain_clocks.tcl (clock arrival along each scan chain). Their output is in runs/hold_recovery/.
+
+Where the buffers came from
+---------------------------
+
+Every repair step names its buffers hold*, so the step that added each buffer is read from its log. The tree stage repaired on the placement estimate, global route on its own estimate, the ECO on the first extraction before it routes every net again, and the hold stage on the final extraction.
+
+.. list-table:: Hold buffers added by each step in release 1.0
+   :header-rows: 1
+
+   * - step and margin
+     - engine e6
+     - top t10
+   * - tree stage, 15 ps
+     - 2,416
+     - 6,459
+   * - global route, 5 ps
+     - 16
+     - 231
+   * - ECO, 10 ps (engine) and 16 ps (top)
+     - 17
+     - 1,194
+   * - hold stage, 6 ps below 3 ps
+     - 0
+     - 14
+   * - final database (make hold-buffers)
+     - 2,449
+     - 7,898
+
+The tree stage found 1,335 endpoints under its margin in the engine and 4,213 in the top. By class of the two ends (runs/hold_recovery/e6_tree_classes.txt and t10_tree_classes.txt):
+
+.. list-table:: Endpoints under 15 ps at FF before the tree stage's repair
+   :header-rows: 1
+
+   * - class
+     - engine e6
+     - top t10
+     - cause
+   * - scan shift
+     - 335
+     - 3,330
+     - the top's chains were stitched by location at placement and never walked by leaf (below)
+   * - register to register
+     - 290
+     - 404
+     - gated and ungated leaves out of balance, 36 ps (engine) and 44 ps (top) of median skew against hold
+   * - input port
+     - 213
+     - 336
+     - the port budgets: an input's minimum delay is 0 from the registers' mean clock arrival, so an input register clocked later than the mean, a short way from its pin, needs that difference, the 8 ps of uncertainty and its hold time from buffers
+   * - register file input
+     - 497
+     - 12
+     - each bank is clocked by a buffer of its own, 22 ps after the registers that write it
+   * - engine output into the spine
+     -
+     - 131
+     - the engine's clock-to-output against the ingress registers' clock, 10 ps short at the median
+
+The skew in these reports is the late arrival at the capturing register less the early arrival at the launching one, derates included and common path pessimism not taken out, so between two registers of one leaf it is not zero.
+
+Estimate against extraction
+---------------------------
+
+The paths that the tree stage repaired ended far above its margin. Set against the final extraction at FF (runs/hold_recovery/e6_stage_to_final.txt and t10_stage_to_final.txt), their hold slack came to a median of 17.1 to 25.5 ps by class in the engine and 13.5 to 36.2 ps in the top. The clock skew of those paths moved against hold from the placement estimate to the final extraction by 7.7 ps (engine) and 9.0 ps (top) at the 10th percentile, and by 10.1 and 19.8 ps at the 1st. The margin of 15 ps and a step of about 13 ps for each BUFx2 at FF were both paid on nearly every path.
+
+The ECO's repair is followed by a reroute of every net. On the endpoints that the first extraction gave under 25 ps, that reroute moved hold slack by -3.8 ps (engine) and -4.2 ps (top) at the 5th percentile and by -8.6 and -7.8 ps at the 1st. The top's margin of 16 ps there had been set from run t8, before the hold stage existed to mend what the reroute leaves.
+
+The top's shift paths
+---------------------
+
+The engine's chains are walked again in the order of the tree's leaves once the tree is built (flow/scan_restitch.tcl). The top's were not: they kept the walk by location of the placement stage. At t10's tree stage each top chain of 476 registers changed leaf 309 to 459 times and spread 10 to 44 ps of clock arrival at FF, where an engine chain of 407 changed leaf 43 to 54 times (runs/hold_recovery/chains_1_0.txt). The twenty worst shift paths before repair (runs/hold_recovery/t10_shift_worst20.txt) were launched on the leaf of one clock gate and captured on another or on an ungated leaf, 0.4 to 4.9 um apart, with 59 to 77 ps of skew as defined above. 3,326 of the 3,330 shift paths under the margin crossed between leaves.
+
+Fixes
+-----
+
+- Scan chains by the built tree at both levels. After the tree, the core clock's registers are walked again by leaf. The leaves are taken in squares of 20 um, walked west to east in columns, alternately up and down, and within each square from the latest clock arrival at FF to the earliest, so that a chain passes to a leaf clocked later only from one square to the next. The top's chains now get this step too, and its scan ports get their buffers again after it.
+- HB2xp67 for hold repair alone. OpenROAD's hold repair takes one buffer cell for a whole run, the one with the most delay for its area. The platform keeps every xp cell out of use. HB2xp67 (RVT) gives about 24 ps at FF for the area of a BUFx2, which gives about 13, and is let in around each hold repair (flow/hold_repair.tcl). HB3xp67 and HB4xp67 give more delay for their area but overshoot the many paths that need less than 24 ps, and stay out of use.
+- Margins from the measured difference. The tree stage and the ECO repair to 5 ps at both levels, global route stays at 5 ps and the hold stage at 6 ps below 3 ps.
+- Long nets at the top are buffered by length at the tree stage as well as at global route (below).
+
+Not changed: the balance of gated and ungated leaves. Their skew remains the main cause of the register-to-register class. A clock buffer ahead of each early clock gate would add clock power against the logic power goal, and was not tried.
+
+Trials
+------
+
+Each trial started from the placement database of e6 or t10 and ran the stages named at 4 or 8 threads in a folder of its own. The top trials read e6's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - x1, engine, tree to final database
+     - chains sorted by clock arrival whole, HB2xp67, margins of 5 ps
+     - 717 hold buffers (667 tree, 24 global route, 26 ECO, none in the hold stage), 45 on shift paths; cell area 4,647 um2 by the database's own count (e6 4,761 on the same count); setup +39.0 ps and hold +3.1 ps on the ECO's extraction; 5.3 mm more wire at global route
+   * - x2, top, tree and global route
+     - as x1
+     - 45 mm more wire (333,773 um against 288,199), overflow 24 at global route, setup -1,057 ps on its estimate; stopped
+   * - x3, top, tree and global route
+     - leaves by squares of 20 um, HB2xp67, margins of 5 ps
+     - 1,354 hold buffers after global route (852 tree, 502 global route), 95 on shift paths; 6.6 mm more wire, no overflow; global route took 40 minutes against x4's 7, waiting on an incremental reroute for each repeater on the longer scan links; setup -22.6 ps at scan_out[47] after its repair
+   * - x4, top, tree and global route
+     - chains left as stitched at placement, HB2xp67, margins of 5 ps
+     - 2,978 hold buffers after global route (2,585 tree, 393 global route), 2,060 on shift paths
+   * - x5, top, tree and global route
+     - as x3 with BUFx2
+     - 1,370 hold buffers at the tree stage against x3's 852; global route stopped on congestion after its hold repair (GRT-0116)
+   * - x6, top, tree and global route, and the engine's tree stage
+     - as x3, with the top's registers cut into bands of height first, one a chain, and long nets buffered at the tree stage
+     - 21.0 mm from register to register along the top's chains against x3's 24.2 (t10 8.7), 26 steps to a later leaf; the engine's tree and tree-stage databases and its scan map byte for byte those of e7 (its walk has one region)
+
+x2 and x3 decided the walk: sorting a whole chain by arrival jumps across its region, while squares keep the links short and leave 21 steps to a later leaf in the whole top. x3 against x4 puts the leaf walk's saving at 1,624 buffers at the top after global route, 1,965 fewer on shift paths and 341 more on other paths. x3 against x5 puts HB2xp67's at 38% of the tree stage's buffers.
+
+Runs of release 1.1
+-------------------
+
+Engine run e7 and top run t11 were built in one build folder that started empty, at the pinned eight threads. ``make -k -j2 signoff SIGNOFF_FLAGS=--record`` at d73ef65 built every stage of e7, ran its whole sign-off, and built the top to its tree stage. e7's run failed only the rebuilt check, since the committed views were still release 1.0's. With them renewed from e7 (6564bb3), its whole run with ``--record`` ended SIGNOFF PASS, 29 checks passing.
+
+The top did not get past its ECO in this pass. Each stop had a cause of its own, mended in the commit named, and make built the top again from the stage that changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - stopped at
+     - cause
+     - change
+   * - t11a, d73ef65
+     - global route, legalization after buffering by length (DPL-0036, three repeaters)
+     - the walk of the whole top in columns of squares took scan links across the engines between the spine's registers above and below them, and repair put repeaters on their routes over an engine, out of the legalizer's 27 um reach
+     - the top's registers are cut into bands of height first, one a chain, and each band walked alone (1c927a1); the engine, whose walk has one region, gave its tree-stage databases and scan map byte for byte again (trial x6)
+   * - t11b, 6564bb3
+     - global route, inside setup repair (DPL-0036, one repeater), after 32 minutes of buffering by length
+     - a repeater on a route over an engine again; the legalizer inside repair_timing keeps the 27 um reach, and each repeater waited on an incremental reroute
+     - long nets are buffered by length at the tree stage only, and placement is legalized 100 um far before setup repair (9672b86); global route then took 12 minutes, with setup at -256.8 ps on its estimate at engine 3's scan inputs, left to the ECO
+   * - t11c, 9672b86
+     - ECO, port buffers (invalid command NULL)
+     - hold repair had put an HB2xp67 between 206 input ports and the buffers that the tree stage gave them, so those ports looked unbuffered and their new buffer's name was taken
+     - a new port buffer takes a free name (0d330c4); the engine's ECO, where no name was taken, runs the same
+   * - t11, from its ECO
+     - running when this pass ended
+     -
+     -
+
+After t11a the scripts that changed reach only the top, so e7's stages were kept, with each changed script given an older time in the run's checkout. Until a make from an empty build folder at one commit builds both levels through, release 1.1 is not released, and the row release_rebuild stays in signoff/pending.
+
+.. list-table:: Hold buffers added by each step, counted on each stage's database
+   :header-rows: 1
+
+   * - step and margin
+     - engine e6
+     - engine e7
+   * - tree stage (15 ps in e6, 5 ps in e7)
+     - 2,416
+     - 701
+   * - global route, 5 ps
+     - 16
+     - 54
+   * - ECO (10 ps in e6, 5 ps in e7)
+     - 17
+     - 27
+   * - hold stage, 6 ps below 3 ps
+     - 0
+     - 51
+   * - final database (make hold-buffers)
+     - 2,449 (584 shift, 59 macro, 1,806 other)
+     - 833 (81 shift, 0 macro, 752 other), 822 HB2xp67 and 11 BUFx2
+
+The engine's final database is pictured in runs/release_1_1/final_e7.png. In e7 the tree stage found 191 shift endpoints under 15 ps where e6 found 335 (runs/hold_recovery/e7_tree_classes.txt), and its chains passed to a later leaf 1 to 20 times each (runs/hold_recovery/chains_e7.txt). The endpoints that the tree stage repaired ended at a median of 13.7 to 26.8 ps of hold at FF by class (runs/hold_recovery/e7_stage_to_final.txt), against 17.1 to 25.5 in e6. The input ports keep most of the excess, since one HB2xp67 step of 24 ps is more than most of them need.

@@ -4,7 +4,7 @@ magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MH
 
 ![Final top: four engine partitions beside the spine](runs/release/final_t10.png)
 
-**Signed off at both levels.** Engine run e6 and top run t10 were built by make at the pinned eight threads in one build folder that started empty (runs/release.rst). Each level's whole `signoff run` ends SIGNOFF PASS: first with `--record` (engine 29 checks, top 30), and again in `make signoff` at f96433f without it, where the record check compares with those figures and the own checks follow (flat timing of both levels in every mode, the view comparison, the scan, reset and BIST netlist simulations, the BIST multiplexer trace, the physical checks and the pin order). Setup is +28.3 ps in the engine and +26.2 ps in the top at SS, hold +3.7 and +6.1 ps at FF, DRC clean in the sampled windows, IR drop 0.95% and 1.31%, clock slew within 60 ps and port skew within 55.6 ps at both levels. The top's first build (t10a) failed DRC on a one-cut supply via that the router took up for pin access; the supply via step was mended and the top built again from its ECO, with the engine's stages and the top's earlier ones kept, since the change reaches none of them (runs/release.rst says how); one uninterrupted make from an empty build folder at a single commit has not been run since. signoff/pending lists that, R3-5 and the constraints' read-back, each with its figure and cause. Open: review row R3-5 (the same-word rule costs 3.0% of the workload's compressed size on the reference model), a functional change left for after the release, and the items under Known limits in doc/integration.rst. `signoff run --release` passes at both levels on commit b9f4542, tagged v1.0; the release note is doc/release_notes.rst.
+**Release 1.0 is signed off at both levels; release 1.1 is in progress.** Release 1.0 (engine run e6, top run t10) ends SIGNOFF PASS at both levels, also under `signoff run --release` at commit b9f4542 (tagged v1.0 locally; runs/release.rst). Release 1.1 takes back the area that hold repair spends, with the RTL, constraints, uncertainty and derates unchanged: the top's scan chains are walked by the leaves of the built tree as the engine's are, hold repair may use the delay cell HB2xp67, and the hold margins of the tree stage and the ECO come down to 5 ps from the measured error of each stage's estimate (runs/hold_recovery.rst). Engine run e7, built by make from an empty build folder at d73ef65, ends SIGNOFF PASS with its views renewed (6564bb3): 833 hold buffers against 2,449, cell area 4,671.2 um2 against the goal of 4,700, logic power 10.32 mW against 10.40, setup +76.3 ps and hold +5.6 ps. Top run t11 stopped twice at its global route and once at its ECO, each mended by a change of the top's own, and had not reached sign-off when this pass ended, so the top's figures below are still t10's. signoff/pending lists that, the single make from an empty folder that 1.1 still needs, the read-back check not yet run on 1.1 and review row R3-5, each with its figure and cause. The release note is doc/release_notes.rst.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -19,10 +19,16 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim, 24 of 24) | met | gatesim in the whole runs of e6 and t10 (make signoff) | f96433f |
 | line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% and 99.6% | met | whole runs of e6 and t10 (make signoff); also in CI | f96433f |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | whole run of t10 (make signoff) | f96433f |
-| mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | whole run of e6 (make signoff) | f96433f |
+| mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | whole runs of e6 and e7 | f96433f, 6564bb3 |
 | engine cells at synthesis | about 24,000 estimated (WAYS 2 to 4); plan corrected to 31,452 at WAYS 2 (specification, Size) | 31,452 (34,466 placed, with tree, hold, split and port buffers) | over the estimate, as the corrected plan | whole run of e6 (make signoff) | f96433f |
 | top cells at synthesis | about 16,000 estimated; plan corrected to 16,937 | 16,937 (27,204 placed) | over the estimate, as the corrected plan | whole run of t10 (make signoff) | f96433f |
-| engine timing, extracted, every mode | met at SS and FF | setup +28.3 ps, hold +3.7 ps | met | whole run of e6 (make signoff) | f96433f |
+| engine timing, extracted, every mode | met at SS and FF | setup +76.3 ps, hold +5.6 ps at FF (+11.4 ps at TT); e6 +28.3 and +3.7 | met | whole run of e7 | 6564bb3 |
+| hold buffers, engine (make hold-buffers) | at most 1,224 (half of 1.0's 2,449) | 833: 81 on scan shift, 0 on macro inputs, 752 other (822 HB2xp67, 11 BUFx2) | met | e7 final database | d73ef65 |
+| hold buffers, top | at most 3,949, and on scan shift at most 15% of the 4,833 scan flip-flops | 7,898: 5,667 on scan shift (t10, release 1.0) | open, t11 not finished (signoff/pending) | t10 final database | f96433f |
+| cell area, engine (goal) | at most 4,700 um2 | 4,671.2 um2 (4,772.2 in e6) | met | whole run of e7 | 6564bb3 |
+| cell area, top (goal) | at most 3,650 um2 | 3,916.7 um2 (t10, release 1.0) | open, t11 not finished | whole run of t10 | f96433f |
+| logic power, engine and top (goals) | at most 10.40 mW and 5.36 mW | engine 10.32 mW (e7); top 5.35 mW (t10) | engine met, top open | whole runs of e7 and t10 | 6564bb3, f96433f |
+| handed-off constraints read back | every slack within 2 ps of signoff's | within 1.10 ps at both levels in every mode (e6, t10) | met on 1.0; not yet run on 1.1 | `make check-sdc-readback` | aacd672 |
 | top timing, extracted, every mode | met at SS and FF | setup +26.2 ps, hold +6.1 ps at FF (+13.8 ps at TT) | met | whole run of t10 (make signoff) | f96433f |
 | clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | engine: port skew 43.1 ps, clock slew 25.3 ps; top: port skew 39.6 ps, clock slew 27.5 ps | met | whole runs of e6 and t10 (make signoff) | f96433f |
 | flat timing, both levels, every mode | met at SS and FF | setup +26.2 ps at SS, hold +3.7 ps at FF (inside the engines), in every mode | met | `make flat-timing` in `make signoff` | f96433f |
@@ -47,7 +53,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | ingress and egress latency | 5 and 6 cycles | 5 and 5, RTL assertions in every bench run | within | `signoff run signoff/cce_top.toml --only design,bench` | b68ca17 |
 
 
-The commit is the one at which the figure's run ran. Engine run e6 ran synthesis to detailed routing at ad4e84d and its later stages at 752c177; top run t10 ran synthesis at ad4e84d, its floorplan and grid at 6f67067, scan insertion to detailed routing at 0ef840f and its ECO and later stages at 9ff7cf1; the scripts of each stage are the same at f96433f, where `make signoff` found every result up to date and ran both whole sign-off runs and the own checks in 42 minutes (runs/release.rst, which also says which of t10's stages were kept when the supply via step changed). The first whole runs, with `--record`, ran at 0ef840f (e6) and b0f8a07 (t10).
+The commit is the one at which the figure's run ran. Engine run e7 ran every stage at d73ef65 and its whole sign-off with `--record` at 6564bb3, after its views were renewed; rows that still name e6 or t10 were not measured again on 1.1. Engine run e6 ran synthesis to detailed routing at ad4e84d and its later stages at 752c177; top run t10 ran synthesis at ad4e84d, its floorplan and grid at 6f67067, scan insertion to detailed routing at 0ef840f and its ECO and later stages at 9ff7cf1; the scripts of each stage are the same at f96433f, where `make signoff` found every result up to date and ran both whole sign-off runs and the own checks in 42 minutes (runs/release.rst, which also says which of t10's stages were kept when the supply via step changed). The first whole runs, with `--record`, ran at 0ef840f (e6) and b0f8a07 (t10).
 
 The hand-off set that `make` builds in build/handoff also holds files that are not committed: the GDS of the top with its engines merged (90.1 MB) and of the engine (52.3 MB), the final netlists (4.9 MB and 6.5 MB) and their parasitics at each corner (46.6 MB and 70.6 MB a file).
 
@@ -59,7 +65,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests and the check that the bench cases are current, the file-list lint, the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the flow of cce_engine through placement with its constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on both levels. It closes with a count of passed and failed steps, and took 14 minutes on 15 cores from a clean clone of b9f4542, beside the release runs.
+It runs the reference model's tests and the check that the bench cases are current, the file-list lint, the unit benches (compress, engine and decoder, top collector and registers, memories, BIST, synchronizers and clock gate), the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the flow of cce_engine through placement with its constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on both levels. It closes with a count of passed and failed steps, and took 18 minutes on 15 cores from a clean clone of 1c927a1, beside the flow runs.
 
 Other targets:
 
