@@ -142,10 +142,10 @@ The top did not get past its ECO in this pass. Each stop had a cause of its own,
      - ECO, port buffers (invalid command NULL)
      - hold repair had put an HB2xp67 between 206 input ports and the buffers that the tree stage gave them, so those ports looked unbuffered and their new buffer's name was taken
      - a new port buffer takes a free name (0d330c4); the engine's ECO, where no name was taken, runs the same
-   * - t11, from its ECO
-     - running when this pass ended
-     -
-     -
+   * - t11d, 0d330c4, from its ECO
+     - ECO done with setup at -182.3 ps (TNS -849.5 ps) on its extraction, at engine 3's scan inputs (scan_in[10], [2], [5], [0], [9]); hold stage running when this pass ended (352 buffers, hold -20.4 ps before it)
+     - the nets from the top's scan inputs to engine 3 are longer once routed than their placement estimate, and no step after the tree stage buffers them by length any more; the ECO's setup repair does not mend them
+     - not yet made: those nets need buffering by length at global route again, with placement legalized 100 um far right after it and before setup repair, or buffers by hand at the tree stage
 
 After t11a the scripts that changed reach only the top, so e7's stages were kept, with each changed script given an older time in the run's checkout. Until a make from an empty build folder at one commit builds both levels through, release 1.1 is not released, and the row release_rebuild stays in signoff/pending.
 

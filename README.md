@@ -4,7 +4,7 @@ magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MH
 
 ![Final top: four engine partitions beside the spine](runs/release/final_t10.png)
 
-**Release 1.0 is signed off at both levels; release 1.1 is in progress.** Release 1.0 (engine run e6, top run t10) ends SIGNOFF PASS at both levels, also under `signoff run --release` at commit b9f4542 (tagged v1.0 locally; runs/release.rst). Release 1.1 takes back the area that hold repair spends, with the RTL, constraints, uncertainty and derates unchanged: the top's scan chains are walked by the leaves of the built tree as the engine's are, hold repair may use the delay cell HB2xp67, and the hold margins of the tree stage and the ECO come down to 5 ps from the measured error of each stage's estimate (runs/hold_recovery.rst). Engine run e7, built by make from an empty build folder at d73ef65, ends SIGNOFF PASS with its views renewed (6564bb3): 833 hold buffers against 2,449, cell area 4,671.2 um2 against the goal of 4,700, logic power 10.32 mW against 10.40, setup +76.3 ps and hold +5.6 ps. Top run t11 stopped twice at its global route and once at its ECO, each mended by a change of the top's own, and had not reached sign-off when this pass ended, so the top's figures below are still t10's. signoff/pending lists that, the single make from an empty folder that 1.1 still needs, the read-back check not yet run on 1.1 and review row R3-5, each with its figure and cause. The release note is doc/release_notes.rst.
+**Release 1.0 is signed off at both levels; release 1.1 is in progress.** Release 1.0 (engine run e6, top run t10) ends SIGNOFF PASS at both levels, also under `signoff run --release` at commit b9f4542 (tagged v1.0 locally; runs/release.rst). Release 1.1 takes back the area that hold repair spends, with the RTL, constraints, uncertainty and derates unchanged: the top's scan chains are walked by the leaves of the built tree as the engine's are, hold repair may use the delay cell HB2xp67, and the hold margins of the tree stage and the ECO come down to 5 ps from the measured error of each stage's estimate (runs/hold_recovery.rst). Engine run e7, built by make from an empty build folder at d73ef65, ends SIGNOFF PASS with its views renewed (6564bb3): 833 hold buffers against 2,449, cell area 4,671.2 um2 against the goal of 4,700, logic power 10.32 mW against 10.40, setup +76.3 ps and hold +5.6 ps. Top run t11 stopped twice at its global route and once at its ECO, each mended by a change of the top's own, and its last build ended the ECO at -182.3 ps of setup on engine 3's scan inputs, so it has not reached sign-off and the top's figures below are still t10's. signoff/pending lists that, the single make from an empty folder that 1.1 still needs, the read-back check not yet run on 1.1 and review row R3-5, each with its figure and cause. The release note is doc/release_notes.rst.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
