@@ -409,9 +409,11 @@ puts [format "engine pins at %.1f ps at SS after %d balance buffers, %.1f ps ahe
 
 # scan chains by the built tree
 # the chains are walked again by leaf, in squares from the latest leaf to the earliest (flow/scan_restitch.tcl). The
-# scan ports lose their buffers with the old links and get them again here.
+# scan ports lose their buffers with the old links and get them again here. Nets between the strip east of the
+# engines and the spine get buffers along the channel (flow/channel_buffers.tcl).
 source flow/scan_restitch.tcl
 source flow/port_buffers.tcl
+source flow/channel_buffers.tcl
 detailed_placement
 
 # constraints on the built tree
