@@ -434,7 +434,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 repair_design -max_wire_length 120
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin 20 -skip_buffer_removal
 repair_hold $cts_hold_margin 30
 
 # legalization

@@ -6,9 +6,11 @@
 # up the spine: 72 fF of wire against the estimate's 121 um, a slew of 926 ps at the pin and 309 ps of wire delay
 # at SS, -264.5 ps of setup at global route (top run t12's probe on the global routes of the tree database). Top
 # run t11 ended its ECO with five such inputs of engine 3 still failing.
-# Each such net therefore gets a buffer where the channel meets the spine, and one where it meets the strip when
-# its strip end lies beside an engine, so that every piece runs straight along the strip, the channel or the spine,
-# and buffering by length reads each piece as it will be routed.
+# No layer of the top crosses an engine horizontally (M6 is blocked over it and M7 runs vertically), so such a net
+# has no shorter way. Each net into or out of an engine with an end in the strip therefore gets a buffer near the
+# channel's spine end, and one near its strip end when that end lies beside an engine, so that every piece runs
+# straight along the strip, the channel or the spine, and buffering by length reads each piece as it will be routed.
+# Setup repair at the tree stage keeps them (-skip_buffer_removal): on placement estimates they look needless.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set engines [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "cce_engine" ? $inst : [continue]}}]
@@ -36,8 +38,13 @@ if {!($spine_lo < $spine_hi && $channel_lo < $channel_hi)} {
     error "channel buffers: no spine or channel between the engines"
 }
 set channel_y [expr {($channel_lo + $channel_hi) / 2}]
-set spine_x [expr {($spine_lo + $spine_hi) / 2}]
-set mouth_x [expr {$strip_x + $dbu}]
+# the buffers stand in the channel, a few microns from its ends: where the channel crosses the spine, the spine's
+# own vertical routes pass, and the strip holds the port buffers. Top run t12b put 110 nets' buffers in the spine at
+# the crossing, and the ECO's new global route took nets through the crossing up to four times their routed length
+# before it (net2337 23 fF at the route stage, 95 fF after the ECO).
+set spine_x [expr {$spine_hi + 3 * $dbu}]
+set mouth_x [expr {$strip_x - 3 * $dbu}]
+set spread [expr {54 * 20}]
 # an engine pin stands on the engine's edge, so the spine is widened by a micron at each side
 set reach $dbu
 set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -89,6 +96,16 @@ foreach net [$block getNets] {
     if {[llength $strip] == 0 || [llength $spine] == 0} {
         continue
     }
+    # only the nets into and out of an engine: the strip's other nets are the register port's, on mgmt_clk
+    set engine_pins 0
+    foreach {iterm y} $spine {
+        if {[[[$iterm getInst] getMaster] getName] eq "cce_engine"} {
+            incr engine_pins
+        }
+    }
+    if {$engine_pins == 0} {
+        continue
+    }
     if {[dict exists $strip $driver]} {
         set far [dict remove $spine $driver]
         set near_y [dict get $strip $driver]
@@ -115,12 +132,13 @@ foreach net [$block getNets] {
     }
     incr nets
     # the chain of new buffers from the driver's side: the mouth first for a net that runs inward
-    set points [list [list $spine_x $channel_y]]
+    set offset [expr {($nets % 8) * $spread}]
+    set points [list [list [expr {$spine_x + $offset}] $channel_y]]
     if {$beside} {
         if {$inward} {
-            set points [linsert $points 0 [list $mouth_x $channel_y]]
+            set points [linsert $points 0 [list [expr {$mouth_x - $offset}] $channel_y]]
         } else {
-            lappend points [list $mouth_x $channel_y]
+            lappend points [list [expr {$mouth_x - $offset}] $channel_y]
         }
     }
     set source $net
