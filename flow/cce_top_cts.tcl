@@ -407,14 +407,12 @@ while {abs($lead - $insertion) > $step / 2} {
 puts [format "engine pins at %.1f ps at SS after %d balance buffers, %.1f ps ahead of the registers' mean" \
     $arrival $stages $lead]
 
-# scan chains by the built tree
-# the chains are walked again by leaf, in squares from the latest leaf to the earliest (flow/scan_restitch.tcl). The
-# scan ports lose their buffers with the old links and get them again here. Nets between the strip east of the
-# engines and the spine get buffers along the channel (flow/channel_buffers.tcl).
-source flow/scan_restitch.tcl
-source flow/port_buffers.tcl
-source flow/channel_buffers.tcl
-detailed_placement
+# scan chains
+# the top keeps its chains as stitched at placement. Walked again by the leaves of the built tree, as the engine's
+# are, they took the shift paths' hold buffers at global route from 2,060 to 95 (trials x3 and x4), but their
+# longer links and the nets between the strip east of the engines and the spine ran far longer once routed than
+# their estimate, since no top layer crosses an engine horizontally: top runs t11 and t12a to t12c ended with
+# setup at -182 to -997 ps on them, or stopped on repeaters over an engine (runs/hold_recovery.rst).
 
 # constraints on the built tree
 # the port budgets count from the registers' mean arrival, which exists only now.
@@ -426,15 +424,13 @@ report_stage tree
 report_engines
 
 # setup and hold repair
-# long nets are buffered here by length, as at global route, since the walk by leaf leaves longer scan links. Top
-# trial x3 left that to global route, where each repeater waits on an incremental reroute, and the step took 40
-# minutes instead of 7.
+# long nets are buffered here by length on the placement estimate, and again at global route.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 repair_design -max_wire_length 120
-repair_timing -setup -setup_margin 20 -skip_buffer_removal
+repair_timing -setup -setup_margin 20
 repair_hold $cts_hold_margin 30
 
 # legalization

@@ -30,20 +30,15 @@ report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -di
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 
 # repair on global routes
-# nets into an engine see no slew limit at its pins, so long ones are buffered by length at the tree stage. The
-# 175 um net from scan_in[47] to engine 3 reached its pin with a slew of 1 ns and missed setup by 49 ps. Buffering by
-# length here again took top run t11 over 30 minutes, each repeater waiting on an incremental reroute, and put
-# repeaters on routes over an engine, up to 40 um from the nearest row, where the legalizer inside setup repair looks
-# 27 um far (DPL-0036). Top run t12a stopped the same way inside repair_design itself, before the legalization 100 um
-# far that followed it, so the nets that ran longer than their estimate, from the strip east of the engines to the
-# spine, are now buffered along the channel at the tree stage (flow/channel_buffers.tcl). Setup repair keeps the buffers that repair_design puts on long nets: removing one left
-# scan_out[55] driven straight from its register in the spine, with a slew of 1.2 ns at the east pin.
+# nets into an engine see no slew limit at its pins, so long ones are buffered by length. The 175 um net from
+# scan_in[47] to engine 3 reached its pin with a slew of 1 ns and missed setup by 49 ps. Setup repair keeps the
+# buffers that repair_design puts on long nets: removing one left scan_out[55] driven straight from its register in
+# the spine, with a slew of 1.2 ns at the east pin.
 global_route -start_incremental
-repair_design
-detailed_placement -max_displacement {100 100}
+repair_design -max_wire_length 120
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_hold 5 10
-detailed_placement -max_displacement {100 100}
+detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
 
 # hold on the rerouted nets
@@ -52,7 +47,7 @@ global_route -end_incremental -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_hold 5 10
-detailed_placement -max_displacement {100 100}
+detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
 check_placement -verbose
 global_connect

@@ -7,7 +7,7 @@ top-grt: $(BUILD)/cce_top/global_route.odb
 top-route: $(BUILD)/cce_top/route.odb
 
 $(BUILD)/cce_top/cts.odb: $(BUILD)/cce_top/place.odb $(SEQ_LIBS) $(BUILD)/cce_engine/cce_engine_slow.lib $(FLOW_DIR)/cce_top_cts.tcl \
-	$(FLOW_DIR)/cce_top_settings.tcl $(FLOW_DIR)/leaf_moves.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/channel_buffers.tcl $(FLOW_DIR)/hold_repair.tcl
+	$(FLOW_DIR)/cce_top_settings.tcl $(FLOW_DIR)/leaf_moves.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/hold_repair.tcl
 	$(call STAGE,cce_top,cce_top_cts)
 
 $(BUILD)/cce_top/global_route.odb: $(BUILD)/cce_top/cts.odb $(FLOW_DIR)/cce_top_grt.tcl $(FLOW_DIR)/hold_repair.tcl

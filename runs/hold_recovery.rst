@@ -149,6 +149,17 @@ The top did not get past its ECO in this pass. Each stop had a cause of its own,
 
 After t11a the scripts that changed reach only the top, so e7's stages were kept, with each changed script given an older time in the run's checkout. Until a make from an empty build folder at one commit builds both levels through, release 1.1 is not released, and the row release_rebuild stays in signoff/pending.
 
+Second pass: engine run e8 and top runs t12a to t12c
+----------------------------------------------------
+
+A new machine started with an empty build folder. ``make -k -j2 signoff SIGNOFF_FLAGS=--record`` at d5490fb, at the pinned eight threads, built engine run e8 and ran its whole sign-off: SIGNOFF PASS, 29 checks passing, with every figure equal to e7's (setup +76.3 ps, hold +5.6 ps at FF, cell area 4,671.2 um2, logic power 10.321 mW, 833 hold buffers by make hold-buffers), so the pinned thread count repeats the engine on another machine of the same kind and the committed views passed the rebuilt check unchanged. The engine took 47 minutes from synthesis to its views.
+
+d5490fb put buffering by length back at the top's global route, with legalization 100 um far right after it. Top run t12a stopped there on DPL-0036 again, inside repair_design itself (wire4148), whose own legalizer looks 27 um far, before the legalization that followed it.
+
+Its tree database, routed globally again in a probe session (runs/hold_recovery/t12a_engine3_scan_in.txt), showed why engine 3's scan inputs fail. scan_in[36] enters at the east edge at y 172.8 um, beside the channel between the engine rows, and feeds u_engine3/scan_in[0] on the engine's west edge at y 256 um. The tree stage's buffering by length put wire3132 in the strip east of engine 3, 43 um north of the channel, on the straight L of its estimate. No top layer crosses an engine horizontally (M6 is blocked over it, M7 runs vertically), so the route from there ran back through the channel and up the spine: 72 fF of wire, a slew of 926 ps at the pin, 309 ps of wire delay and -264.5 ps of setup at SS.
+
+Top run t12b (636eb67) gave each net between the strip and the spine buffers where the channel meets the spine and the strip (flow/channel_buffers.tcl, 193 buffers on 110 nets), and global route went back to buffering by slew alone. Global route read -51.1 ps before its repair (t12a: -442.2 ps) and +12.3 ps and +5.1 ps after it, with no overflow, and detailed routing ended at setup +0.8 ps and hold -1.2 ps on its extraction. The ECO then ended at -997.3 ps of setup with slews up to 1.39 ns: its new global route of every net took spine nets up to four times their length at the route stage (net2337, 23.1 fF routed, 94.9 fF after the ECO; net3003, 18.0 and 63.3 fF), through the crossing of the channel and the spine where the 110 nets' buffers stood. Engine 3's scan_in[9] was reached from a buffer at the channel's strip end, since the tree stage's setup repair had removed buffers that looked needless on placement estimates. The run was stopped after its ECO.
+
 .. list-table:: Hold buffers added by each step, counted on each stage's database
    :header-rows: 1
 
