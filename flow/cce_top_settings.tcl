@@ -10,10 +10,8 @@ set clock_layers M4-M7
 
 # scan
 set max_chain_length 500
-# the chains walked again by leaf keep to bands of height, one a chain: a walk of the whole top in columns crossed
-# the engines between the spine's registers above and below them, and in top run t11's first global route three
-# repeaters on such links found no row within reach of legalization (DPL-0036)
-set scan_bands 1
+# the top keeps its chains as stitched at placement (flow/cce_top_cts.tcl); scan_bands, which cuts a walk by leaf
+# into bands of height, is left unset, as at the engine
 
 # placement
 set place_density 0.55
