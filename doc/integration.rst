@@ -269,7 +269,7 @@ make handoff writes the views into build/handoff from the final databases in bui
 
 The kit has one set of extraction rules, so signoff writes the same parasitics under the three corner names, and the three SPEF files of a level are equal. The timing views are made from the flow's own extraction with the same rules.
 
-The flow's constraints are one file a level, which read the environment variable SIGNOFF_MODE and take their budgets from the register nearest the mean clock arrival through a procedure of the sign-off tool. A chip's timing flow reads one plain SDC file a mode and has neither, so the constraints are handed over resolved: scripts/handoff/sdc.tcl reads each mode's constraints onto the final database with its parasitics, the slow and fast corners loaded together so that one reference register serves both, and writes them as the timer holds them. Their times are in ps and capacitances in fF. make check-sdc-readback, one of the own checks of make signoff, reads each level back in OpenSTA in every mode from the handed-off SDC with the final netlist, signoff's parasitics of the corner and, at the top, the engine's view, and compares the worst setup and output setup slack at SS and hold and output hold slack at FF with signoff's. It fails on a difference above 2 ps. The hand-off names one reference register for both corners where signoff takes the register nearest the mean arrival at each corner, and that register's clock arrival is the only difference between the two. On e6 and t10 every figure agreed within 1.10 ps (runs/sdc_readback.rst); the 2.6 ps that the read-back of t5 showed was not traced, since t5's files no longer exist. The port delays name their reference register by its pin in the block's netlist, so the files time the block from its netlist and parasitics. With the block's Liberty view alone, the chip applies its own constraints at the block's pins against the budgets above.
+The flow's constraints are one file a level, which read the environment variable SIGNOFF_MODE and take their budgets from the register nearest the mean clock arrival through a procedure of the sign-off tool. A chip's timing flow reads one plain SDC file a mode and has neither, so the constraints are handed over resolved: scripts/handoff/sdc.tcl reads each mode's constraints onto the final database with its parasitics, the slow and fast corners loaded together so that one reference register serves both, and writes them as the timer holds them. Their times are in ps and capacitances in fF. make check-sdc-readback, one of the own checks of make signoff, reads each level back in OpenSTA in every mode from the handed-off SDC with the final netlist, signoff's parasitics of the corner and, at the top, the engine's view, and compares the worst setup and output setup slack at SS and hold and output hold slack at FF with signoff's. It fails on a difference above 2 ps. The hand-off names one reference register for both corners where signoff takes the register nearest the mean arrival at each corner, and that register's clock arrival is the only difference between the two. On e6 and t10 every figure agreed within 1.10 ps, and on e8 and t13 within 1.53 ps (runs/sdc_readback.rst); the 2.6 ps that the read-back of t5 showed was not traced, since t5's files no longer exist. The port delays name their reference register by its pin in the block's netlist, so the files time the block from its netlist and parasitics. With the block's Liberty view alone, the chip applies its own constraints at the block's pins against the budgets above.
 
 The pin-order check (make check-pin-order, one of the own checks of make signoff) compares the committed pin tables with both final databases and fails on any pin that moved, changed layer or direction, appeared or went. make check-pin-order-case moves in_valid of the engine by 0.864 um in a copy of the database (tests/cases/pin_order/move_pin.tcl) and passes only when the check fails on that copy.
 
@@ -285,3 +285,4 @@ Both levels are signed off: engine run e6 and top run t10 end SIGNOFF PASS in ev
 - The compress rate falls above 1 KiB of compressed size a chunk, as the specification states: 7.59 bytes a cycle at 2 KiB a chunk and 5.20 on incompressible data (bench run rates, against about 8 and 5.3 in the plan). Fill runs at 15.57.
 - The same-word rule (design review, R3-5) drops 3.9% of the workload's candidates and costs 3.0% of its compressed size on the reference model; a fix is a functional change for after this release.
 - The hold margin at FF is 3.7 ps inside the engine and 6.1 ps in the top (signoff, e6 and t10); flat timing of both levels together reads +3.7 ps, at the engines' own paths (make flat-timing in make signoff).
+- In release 1.1 (engine run e8, top run t13) the hold margin at FF is 5.6 ps inside the engine and 3.0 ps in the top, and the top's setup margin at SS is 3.3 ps, on scan_in[36] to engine 3; flat timing of both levels together reads setup +1.8 ps and hold +3.0 ps (make flat-timing).

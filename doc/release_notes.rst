@@ -1,3 +1,106 @@
+Release 1.1 (signed off, not yet released)
+==========================================
+
+Release 1.1 takes back area that hold repair spent in release 1.0, with the RTL, the bench and its cases, the constraints, the clock uncertainty and the derates as in 1.0. Both levels end SIGNOFF PASS in whole runs. It is not yet released: its figures come from engine run e8, built by one make from an empty build folder at d5490fb, and top run t13, built in the same folder from its tree stage at 3eeca2f after the top's scripts changed, so the single make from an empty folder at one commit through both levels that a release needs has not yet run (signoff/pending, release_rebuild), and ``signoff run --release`` has not been run on 1.1. There is no v1.1 tag. The records are runs/hold_recovery.rst and runs/table.rst.
+
+What changed from 1.0
+---------------------
+
+- Hold repair may use the delay cell HB2xp67 (the flow bars every *xp* cell otherwise), through flow/hold_repair.tcl, which frees it around each hold repair alone. One HB2xp67 adds about 24 ps at FF.
+- The hold margins of the tree stage and of the ECO came down from 15 and 10 ps (engine) or 16 ps (top) to 5 ps, from the measured difference between each stage's estimate and the routed extraction (runs/hold_recovery.rst). The constraints' own 8 ps of hold uncertainty and 5% early derate are unchanged.
+- The engine's scan chains are walked again by the leaves of the built tree, in squares of 20 um from the latest leaf to the earliest (flow/scan_restitch.tcl), so that a shift path runs from a register to one clocked no earlier.
+- The top keeps its chains as stitched at placement. Its walk by leaf cut the top's shift-path hold buffers at global route from 2,060 to 95 in trials, but its longer links and the nets between the strip east of the engines and the spine did not close setup in top runs t11 and t12a to t12c (runs/hold_recovery.rst).
+- The top's tree stage buffers long nets by length; a port buffer takes a free name when hold repair has put a delay cell ahead of it.
+- make signoff runs the read-back of the handed-off constraints (make check-sdc-readback) as an own check, with a 2 ps limit and a shortened clock as its failing case.
+- The unit benches run in CI; a row-zero compress case covers the bucket update's stall hazard; the top's last two mutant survivors are analysed (runs/function_checks.rst).
+- The specification and the integration notes give the power basis: each macro counts at its model's power plus the specification's allowance, in the power and the drop figures alike, and logic power is reported apart.
+
+Figures
+-------
+
+From the whole sign-off runs of e8 and t13 and the own checks of make on their databases (runs/hold_recovery.rst), beside release 1.0's runs e6 and t10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cce_engine 1.0 (e6)
+     - cce_engine 1.1 (e8)
+     - cce_top 1.0 (t10)
+     - cce_top 1.1 (t13)
+   * - hold buffers (make hold-buffers)
+     - 2,449
+     - 833
+     - 7,898
+     - 2,921
+   * - on scan-shift paths, macro inputs, other paths
+     - 584, 59, 1,806
+     - 81, 0, 752
+     - 5,667, 8, 2,223
+     - 1,859, 0, 1,062
+   * - placed cells (fill and taps aside)
+     - 34,466
+     - 33,019
+     - 27,204
+     - 22,562
+   * - placed cells of the block with its four engines
+     -
+     -
+     - 165,068
+     - 154,638
+   * - cell area
+     - 4,772.2 um2
+     - 4,671.2 um2 (goal at most 4,700)
+     - 3,916.7 um2
+     - 3,603.3 um2 (goal at most 3,650)
+   * - logic power (total less the macros)
+     - 10.39 mW
+     - 10.32 mW (goal at most 10.40)
+     - 5.35 mW
+     - 5.11 mW (goal at most 5.36)
+   * - setup slack at SS, every mode
+     - +28.3 ps
+     - +76.3 ps
+     - +26.2 ps
+     - +3.3 ps
+   * - hold slack at FF (at TT), every mode
+     - +3.7 ps (+16.7 ps)
+     - +5.6 ps (+11.4 ps)
+     - +6.1 ps (+13.8 ps)
+     - +3.0 ps (+7.3 ps)
+   * - port skew, clock slew at TT
+     - 43.1 ps, 25.3 ps
+     - 43.5 ps, 24.9 ps
+     - 39.6 ps, 27.5 ps
+     - 35.1 ps, 29.5 ps
+   * - static IR drop, worst rail
+     - 0.95%
+     - 0.95%
+     - 1.31%
+     - 1.31%
+   * - power on the bench workload
+     - 82.3 mW
+     - 82.3 mW
+     - 340.6 mW
+     - 340.1 mW
+   * - mutants caught (all, control)
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+
+Flat timing of both levels (make flat-timing on e8 and t13) reads setup +1.8 ps at SS and hold +3.0 ps at FF in every mode, and the engine's views agree with it within 1.65 ps at SS and 1.51 ps at FF at all 1,288 engine ports. make bist-faults passes 50 of 50 cases and make scan-capture finds no difference in 24,361 registers over 32 loads on the final netlists of e8 and t13.
+
+Two of the top's figures are worse than 1.0's. Setup at SS is +3.3 ps against +26.2, on scan_in[36] to u_engine3/scan_in[0], whose repeater the tree stage's new buffering by length put in the strip east of engine 3, 43 um north of the channel; the clock slew at TT is 29.5 ps against 27.5, within the limit of 60 ps, with its cause not traced (runs/hold_recovery.rst).
+
+Open in 1.1
+-----------
+
+- The top's shift paths hold 1,859 hold buffers, against the target of 15% of its 4,833 scan flip-flops (725). Its walk by leaf took them to 95 in trials, but did not close setup in three forms (top runs t11 and t12a to t12c).
+- No make from an empty build folder at one commit has built both levels through, and ``signoff run --release`` has not run on 1.1.
+- Review row R3-5, as in 1.0.
+
+
 Release 1.0
 ===========
 

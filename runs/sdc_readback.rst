@@ -209,3 +209,5 @@ Not checked
 -----------
 
 Only the worst slack of each check is compared, so a constraint that moves paths other than the worst goes unseen. Setup at FF, hold at SS, the typical corner, recovery and removal, pulse width and minimum period were not compared. The check has not run inside make signoff.
+
+Release 1.1: make own-checks ran the check on engine run e8 and top run t13, with signoff's extraction of their first whole runs, at b1081a3: all 32 pairs within 1.53 ps of signoff's slack (the largest, 1.53 ps, in the engine at its output setup and its scan-mode setup at SS; the top within 1.28 ps), and make check-sdc-readback-case failed on its shortened clock by -10.00 and -11.54 ps as it should (runs/release_1_1/own_checks_t13.txt).

@@ -254,3 +254,51 @@ Slack is the worst at SS for setup and at FF for hold, in ns, over the four mode
      - 0
      - routed, not checked
      - not measured
+   * - :doc:`hold_recovery` (t11d)
+     - top of release 1.1 from its ECO: ECO done, hold stage not finished
+     - -0.1823 (ECO extraction, engine 3's scan inputs)
+     - -0.8495
+     - not measured
+     - 0
+     - routed, not checked
+     - not measured
+   * - :doc:`hold_recovery` (e8)
+     - engine final, make from an empty build folder on a new machine, whole signoff with --record: SIGNOFF PASS, every figure equal to e7's
+     - +0.0763
+     - 0
+     - +0.0056
+     - 0
+     - 0 (router); 0 (DRC deck)
+     - 4,671 (cells, final)
+   * - :doc:`hold_recovery` (t12a)
+     - top global route: stopped on DPL-0036 inside repair_design
+     - -0.4422 (global route estimate, before repair)
+     - -2.8358
+     - -0.0171 (global route estimate)
+     - not judged (stopped)
+     - not routed
+     - not measured
+   * - :doc:`hold_recovery` (t12b)
+     - top ECO, with buffers along the channel on 110 nets: stopped after the ECO
+     - -0.9973 (ECO extraction)
+     - -8.2219
+     - +0.0025 (ECO extraction)
+     - 0
+     - routed, not checked
+     - not measured
+   * - :doc:`hold_recovery` (t12c)
+     - top global route, with buffers along the channel on 46 nets: stopped after global route
+     - -0.4454 (global route, repaired)
+     - -1.2511
+     - +0.0032 (global route, repaired)
+     - 0
+     - not routed
+     - not measured
+   * - :doc:`hold_recovery` (t13)
+     - top final, from its tree stage at 3eeca2f against e8, chains as stitched at placement; whole signoff with --record after its views were renewed
+     - +0.0033
+     - 0
+     - +0.0030
+     - 0
+     - 0 (router); 0 (DRC deck)
+     - 3,603 (cells, final)
