@@ -98,6 +98,7 @@ Open in 1.1
 
 - The top's shift paths hold 1,859 hold buffers, against the target of 15% of its 4,833 scan flip-flops (725). Its walk by leaf took them to 95 in trials, but did not close setup in three forms (top runs t11 and t12a to t12c).
 - No make from an empty build folder at one commit has built both levels through, and ``signoff run --release`` has not run on 1.1.
+- The top's clock slew at TT, 29.5 ps against 1.0's 27.5 ps (limit 60 ps), has no traced cause.
 - Review row R3-5, as in 1.0.
 
 

@@ -158,16 +158,16 @@ d5490fb put buffering by length back at the top's global route, with legalizatio
 
 Its tree database, routed globally again in a probe session (runs/hold_recovery/t12a_engine3_scan_in.txt), showed why engine 3's scan inputs fail. scan_in[36] enters at the east edge at y 172.8 um, beside the channel between the engine rows, and feeds u_engine3/scan_in[0] on the engine's west edge at y 256 um. The tree stage's buffering by length put wire3132 in the strip east of engine 3, 43 um north of the channel, on the straight L of its estimate. No top layer crosses an engine horizontally (M6 is blocked over it, M7 runs vertically), so the route from there ran back through the channel and up the spine: 72 fF of wire, a slew of 926 ps at the pin, 309 ps of wire delay and -264.5 ps of setup at SS.
 
-Top run t12b (636eb67) gave each net between the strip and the spine buffers where the channel meets the spine and the strip (flow/channel_buffers.tcl at 636eb67, 193 buffers on 110 nets), and global route went back to buffering by slew alone. Global route read -51.1 ps before its repair (t12a: -442.2 ps) and +12.3 ps and +5.1 ps after it, with no overflow, and detailed routing ended at setup +0.8 ps and hold -1.2 ps on its extraction. The ECO then ended at -997.3 ps of setup with slews up to 1.39 ns: its new global route of every net took spine nets up to four times their length at the route stage (net2337, 23.1 fF routed, 94.9 fF after the ECO; net3003, 18.0 and 63.3 fF), through the crossing of the channel and the spine where the 110 nets' buffers stood. Engine 3's scan_in[9] was reached from a buffer at the channel's strip end, since the tree stage's setup repair had removed buffers that looked needless on placement estimates. The run was stopped after its ECO.
+Top run t12b (636eb67) gave each net between the strip and the spine buffers where the channel meets the spine and the strip (flow/channel_buffers.tcl at 636eb67, 193 buffers on 110 nets), and global route went back to buffering by slew alone. Global route read -51.1 ps before its repair (t12a: -442.2 ps) and +12.3 ps and +5.1 ps after it, with no overflow, and detailed routing ended at setup +0.8 ps and hold -1.2 ps on its extraction. The ECO then ended at -997.3 ps of setup with slews up to 1.39 ns: its new global route of every net took spine nets up to four times their length at the route stage (net2337, 23.1 fF routed, 94.9 fF after the ECO; net3003, 18.0 and 63.3 fF), through the crossing of the channel and the spine where the 110 nets' buffers stood. Engine 3's scan_in[9] was reached from a buffer at the channel's strip end, since the tree stage's setup repair had removed buffers that looked needless on placement estimates. The run was stopped after its ECO (excerpts of a probe session on its ECO database: runs/hold_recovery/t12b_eco_probe.txt).
 
-Top run t12c (799096f) gave channel buffers only to the 46 nets into and out of an engine, placed them in the channel a few microns from its ends and spread over 8 um, and kept them through the tree stage's setup repair. Its global route read -728.3 ps before repair and -445.4 ps after it: with no buffering by length there, the nets from the channel's spine end to the scan inputs of engines 2 and 3 were routed at about three times their Manhattan length through the spine (channel_buffer_29 to u_engine2/scan_in[10], 72.9 fF and 377 ps of wire delay behind a BUFx24), and an engine's input pins carry no slew limit that repair_design would read. The run was stopped there.
+Top run t12c (799096f) gave channel buffers only to the 46 nets into and out of an engine, placed them in the channel a few microns from its ends and spread over 8 um, and kept them through the tree stage's setup repair. Its global route read -728.3 ps before repair and -445.4 ps after it: with no buffering by length there, the nets from the channel's spine end to the scan inputs of engines 2 and 3 were routed at about three times their Manhattan length through the spine (channel_buffer_29 to u_engine2/scan_in[10], 72.9 fF and 377 ps of wire delay behind a BUFx24), and an engine's input pins carry no slew limit that repair_design would read. The run was stopped there (runs/hold_recovery/t12c_grt.txt). The databases of t12b and t12c were overwritten by t13 in the same build folder, so no layout picture of them was kept.
 
 The walk by leaf thus met the top's routing in three forms (columns across the engines in t11a, buffering by length at global route in t11b and t12a, buffers along the channel in t12b and t12c), and none closed setup. The top therefore keeps its chains as stitched at placement, with long nets buffered by length at global route as in release 1.0 (3eeca2f), and keeps the rest of this release's hold recovery: HB2xp67 for hold repair, margins of 5 ps at the tree stage and the ECO. Trial x4 measured that arrangement at global route: 2,978 hold buffers, 2,060 of them on shift paths. The shift-path target of the top (at most 725) is listed as missed after these three attempts, with its figure from the run below.
 
 Top run t13
 -----------
 
-make in the same build folder at 3eeca2f, at the pinned eight threads, built the top again from its tree stage against e8 (its synthesis, floorplan, grid, scan insertion and placement were those of the make at d5490fb, whose scripts 3eeca2f does not change), 60 minutes to its whole sign-off. Tree stage: setup +41.0 ps and hold +4.0 ps after repair. Global route: setup -297.7 ps before repair, +2.6 ps after, hold +5.0 ps, no overflow. Detailed route: setup -6.3 ps and hold -0.1 ps on its extraction. ECO: setup +3.2 ps and hold +3.0 ps on its last extraction, so the hold stage added nothing.
+make in the same build folder at 3eeca2f, at the pinned eight threads, built the top again from its tree stage against e8 (its synthesis, floorplan, grid, scan insertion and placement were those of the make at d5490fb, whose scripts 3eeca2f does not change), 60 minutes to its whole sign-off. Tree stage: setup +41.0 ps and hold +4.0 ps after repair. Global route: setup -297.7 ps before repair, +2.6 ps after, hold +5.0 ps, no overflow. Detailed route: setup -6.3 ps and hold -0.1 ps on its extraction. ECO: setup +3.2 ps and hold +3.0 ps on its last extraction, so the hold stage added nothing (each stage's timing line, the hold-buffer count and the path to u_engine3/scan_in[0]: runs/hold_recovery/t13_stages.txt, with e8's stages).
 
 Its first whole sign-off run, ``signoff run signoff/cce_top.toml -j 8 --record`` from make, failed only the rebuilt check, since the committed views were still release 1.0's. With the views renewed (b1081a3), the whole run was repeated with ``--record``; its verdict is in runs/release_1_1/signoff_t13.txt. Figures (the first run, whose databases and extraction the second reads again): setup +3.3 ps at SS and hold +3.0 ps at FF (+7.3 ps at TT) in every mode; cell area 3,603.3 um2 (t10 3,916.7), against the goal of 3,650; logic power 5.11 mW (t10 5.35), against 5.36; 22,562 placed cells (t10 27,204); port skew 35.1 ps, clock slew 29.5 ps at TT (t10 39.6 and 27.5); IR drop 1.31%; power 340.1 mW; mutants 27 of 30 and 17 of 20.
 

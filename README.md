@@ -4,7 +4,7 @@ magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MH
 
 ![Final top of release 1.1 (top run t13): four engine partitions beside the spine](runs/release_1_1/final_t13.png)
 
-**Release 1.0 is signed off at both levels; release 1.1 is signed off at both levels in whole runs but not yet released.** Release 1.0 (engine run e6, top run t10) ends SIGNOFF PASS at both levels, also under `signoff run --release` at commit b9f4542 (tagged v1.0 locally; runs/release.rst). Release 1.1 takes back the area that hold repair spends, with the RTL, constraints, uncertainty and derates unchanged: hold repair may use the delay cell HB2xp67, the hold margins of the tree stage and the ECO come down to 5 ps from the measured error of each stage's estimate, and the engine's scan chains are walked by the leaves of the built tree (runs/hold_recovery.rst). Engine run e8, built by make from an empty build folder at d5490fb, ends SIGNOFF PASS with every figure equal to e7's: 833 hold buffers against 2,449, cell area 4,671.2 um2 against the goal of 4,700, logic power 10.32 mW against 10.40. Top run t13, built in the same folder from its tree stage at 3eeca2f, ends SIGNOFF PASS in its whole run with its views renewed: 2,921 hold buffers against 7,898, cell area 3,603.3 um2 against the goal of 3,650, logic power 5.11 mW against 5.36, setup +3.3 ps and hold +3.0 ps. The top keeps its chains as stitched at placement, since its walk by leaf did not close setup in three forms (top runs t11 and t12a to t12c), so 1,859 of its hold buffers stand on shift paths against the target of 725. Release 1.1 is not released: no make from an empty build folder at one commit has yet built both levels through (the engine was built at d5490fb and the top's later stages at 3eeca2f), so there is no v1.1 tag. signoff/pending lists that, the top's shift-path target and review row R3-5, each with its figure and cause. The release note is doc/release_notes.rst.
+**Release 1.0 is signed off at both levels; release 1.1 is signed off at both levels in whole runs but not yet released.** Release 1.0 (engine run e6, top run t10) ends SIGNOFF PASS at both levels, also under `signoff run --release` at commit b9f4542 (tagged v1.0 locally; runs/release.rst). Release 1.1 takes back the area that hold repair spends, with the RTL, constraints, uncertainty and derates unchanged: hold repair may use the delay cell HB2xp67, the hold margins of the tree stage and the ECO come down to 5 ps from the measured error of each stage's estimate, and the engine's scan chains are walked by the leaves of the built tree (runs/hold_recovery.rst). Engine run e8, built by make from an empty build folder at d5490fb, ends SIGNOFF PASS with every figure equal to e7's: 833 hold buffers against 2,449, cell area 4,671.2 um2 against the goal of 4,700, logic power 10.32 mW against 10.40. Top run t13, built in the same folder from its tree stage at 3eeca2f, ends SIGNOFF PASS in its whole run with its views renewed: 2,921 hold buffers against 7,898, cell area 3,603.3 um2 against the goal of 3,650, logic power 5.11 mW against 5.36, setup +3.3 ps and hold +3.0 ps. The top keeps its chains as stitched at placement, since its walk by leaf did not close setup in three forms (top runs t11 and t12a to t12c), so 1,859 of its hold buffers stand on shift paths against the target of 725. Release 1.1 is not released: no make from an empty build folder at one commit has yet built both levels through (the engine was built at d5490fb and the top's later stages at 3eeca2f), so there is no v1.1 tag. signoff/pending lists that, the top's shift-path target, the top's clock slew (above 1.0's, cause not traced) and review row R3-5, each with its figure and cause. The release note is doc/release_notes.rst.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -15,7 +15,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | sustained rate, 256-chunk workload | at least 15.0 bytes a cycle | 15.35 (whole run 15.18) | met | bench run workload | b68ca17 |
 | fill-only rate | | 15.57 bytes a cycle | no limit | bench run rates | b68ca17 |
 | compress rate at 2 KiB a chunk, incompressible | about 8 and 5.3 in the plan | 7.59 and 5.20 | near the plan | bench run rates | b68ca17 |
-| memory BIST, all 37 macros | at most 20,000 core cycles | 3,554 on the RTL and on the final netlists | met | bench run bist; `make bist-sim` on the final netlists of e6 and t10 | b68ca17 (bench), f96433f (bist-sim) |
+| memory BIST, all 37 macros | at most 20,000 core cycles | 3,554 on the RTL and on the final netlists | met | bench run bist; `make bist-sim` on the final netlists of e6 and t10, and of e8 and t13 | b68ca17 (bench), f96433f and b1081a3 (bist-sim) |
 | bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim, 24 of 24) | met | gatesim in the whole runs of e6 and t10, and of e8 and t13 | f96433f, 3eeca2f, b1081a3 |
 | line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% and 99.6% | met | whole runs of e6 and t10, and of e8 and t13 (the same figures); also in CI | f96433f, 3eeca2f, b1081a3 |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | whole runs of t10 and t13 | f96433f, b1081a3 |
@@ -24,13 +24,13 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | top cells at synthesis | about 16,000 estimated; plan corrected to 16,937 | 16,937 (22,562 placed in t13, 27,204 in t10) | over the estimate, as the corrected plan | whole runs of t10 and t13 | f96433f, b1081a3 |
 | engine timing, extracted, every mode | met at SS and FF | setup +76.3 ps, hold +5.6 ps at FF (+11.4 ps at TT); e6 +28.3 and +3.7 | met | whole runs of e7 and e8 | 6564bb3, 3eeca2f |
 | hold buffers, engine (make hold-buffers) | at most 1,224 (half of 1.0's 2,449) | 833: 81 on scan shift, 0 on macro inputs, 752 other (822 HB2xp67, 11 BUFx2) | met | e7 and e8 final databases | d73ef65, d5490fb |
-| hold buffers, top | at most 3,949, and on scan shift at most 15% of the 4,833 scan flip-flops (725) | 2,921: 1,859 on scan shift, 0 on macro inputs, 1,062 other (t10: 7,898, 5,667 on shift) | total met; shift open after three attempts (signoff/pending) | t13 final database | 3eeca2f |
+| hold buffers, top | at most 3,949, and on scan shift at most 15% of the 4,833 scan flip-flops (725) | 2,921: 1,859 on scan shift, 0 on macro inputs, 1,062 other (t10: 7,898, 5,667 on shift) | total met; shift open after three attempts (signoff/pending, top_shift_hold_buffers) | t13 final database | 3eeca2f |
 | cell area, engine (goal) | at most 4,700 um2 | 4,671.2 um2 (4,772.2 in e6) | met | whole runs of e7 and e8 | 6564bb3, 3eeca2f |
 | cell area, top (goal) | at most 3,650 um2 | 3,603.3 um2 (3,916.7 in t10) | met | whole run of t13 | b1081a3 |
 | logic power, engine and top (goals) | at most 10.40 mW and 5.36 mW | engine 10.32 mW (e8, as e7); top 5.11 mW (t13; t10 5.35) | met | whole runs of e8 and t13 | 3eeca2f, b1081a3 |
 | handed-off constraints read back | every slack within 2 ps of signoff's | within 1.53 ps at both levels in every mode (e8, t13; e6 and t10 within 1.10 ps); fails on its shortened-clock case | met | `make check-sdc-readback` in `make own-checks` | b1081a3 |
 | top timing, extracted, every mode | met at SS and FF | setup +3.3 ps, hold +3.0 ps at FF (+7.3 ps at TT); t10 +26.2 and +6.1 | met, setup margin smaller than 1.0's (runs/hold_recovery.rst, top run t13) | whole run of t13 | b1081a3 |
-| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | engine: port skew 43.5 ps, clock slew 24.9 ps (e8); top: port skew 35.1 ps, clock slew 29.5 ps (t13; t10 27.5 ps, cause not traced) | met | whole runs of e8 and t13 | 3eeca2f, b1081a3 |
+| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | engine: port skew 43.5 ps, clock slew 24.9 ps (e8); top: port skew 35.1 ps, clock slew 29.5 ps (t13; t10 27.5 ps, cause not traced) | met; the top's clock slew above 1.0's with its cause not traced (signoff/pending, top_clock_slew) | whole runs of e8 and t13 | 3eeca2f, b1081a3 |
 | flat timing, both levels, every mode | met at SS and FF | setup +1.8 ps at SS, hold +3.0 ps at FF, in every mode (e8 with t13) | met | `make flat-timing` in `make own-checks` | b1081a3 |
 | engine views against flat timing | within 3 ps at every engine port | within 1.65 ps at SS and 1.51 ps at FF at all 1,288 engine ports of the four placements (e8 in t13) | met | `make flat-timing` in `make own-checks` | b1081a3 |
 | scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass (37 macros within 3,554 core cycles) on e8 and t13 | met | `make scan-sim reset-sim bist-sim` in `make own-checks` | b1081a3 |
@@ -41,16 +41,17 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | DRC in the sampled windows | clean | clean at both levels (engine 36 windows, top 130) | met | whole runs of e8 and t13 | 3eeca2f, b1081a3 |
 | LVS (metal traced to pins) | clean | clean at both levels | met | whole runs of e8 and t13 | 3eeca2f, b1081a3 |
 | partition utilization | 52% | 52.8% as sized in the outline fixed at RTL freeze, 57.2% in the final engine (e8) | within 1% as sized | `make check-physical` in `make own-checks` | b1081a3 |
-| aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` in `make signoff` | f96433f |
-| channel between the pairs | at most 12 um | 11.38 um | met | `make check-physical` in `make signoff` | f96433f |
+| aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` in `make own-checks` on t13 (as on t10) | b1081a3 |
+| channel between the pairs | at most 12 um | 11.38 um | met | `make check-physical` in `make own-checks` on t13 (as on t10) | b1081a3 |
 | SLVT share | at most 28% of cells | 8.0% engine (e8), 9.8% top (t13) | met | `make check-physical` in `make own-checks` | b1081a3 |
 | scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` in `make own-checks` (e8, t13) | b1081a3 |
-| BIST multiplexers | exactly one 2:1 multiplexer at each macro input, none on read data | 1,296 engine and 104 top inputs, each one AO22 behind its wrapper register; read data clean | met | `make check-bist-mux` in `make signoff` | f96433f |
+| BIST multiplexers | exactly one 2:1 multiplexer at each macro input, none on read data | 1,296 engine and 104 top inputs, each one AO22 behind its wrapper register; read data clean | met | `make check-bist-mux` in `make own-checks` on e8 and t13 (as on e6 and t10) | b1081a3 |
 | BIST per macro, netlist | each macro's fault sets its own fail bit alone, within 20,000 cycles | 50 of 50 cases (37 single-cell faults, 8 stuck-at cases, 4 address faults), 3,554 cycles each | met | `make bist-faults` on the final netlists of e8 and t13 | b1081a3 |
 | scan capture, netlist | every chain captures as on the scan-stage netlist | 24,361 registers in 59 chains over 32 loads, no difference; 144 of 178 clock gates opened by the loads | met | `make scan-capture` on the final netlists of e8 and t13 | b1081a3 |
 | electrical, both levels | slew and capacitance limits | met at every corner and mode | met | whole runs of e8 and t13 | 3eeca2f, b1081a3 |
-| same-word rule (design review, R3-5) | | drops 3.9% of the workload's candidates, 3.0% of its compressed size (reference model) | open, a functional change after the release (signoff/pending) | reference model on the workload (design review, R3-5) | 21e628a |
+| same-word rule (design review, R3-5) | | drops 3.9% of the workload's candidates, 3.0% of its compressed size (reference model) | open, a functional change after the release (signoff/pending, review_r3_5) | reference model on the workload (design review, R3-5) | 21e628a |
 | ingress and egress latency | 5 and 6 cycles | 5 and 5, RTL assertions in every bench run | within | `signoff run signoff/cce_top.toml --only design,bench` | b68ca17 |
+| release 1.1 built and released | one make from an empty build folder at one commit through both levels, `signoff run --release` at both levels, tag v1.1 | engine e8 from empty at d5490fb; top t13 in the same folder from its tree stage at 3eeca2f; no `--release` run, no tag | open (signoff/pending, release_rebuild) | e8, t13 | d5490fb, 3eeca2f |
 
 
 The commit is the one at which the figure's run ran. Engine run e8 ran every stage by make from an empty build folder at d5490fb, and its whole sign-off again, with the same figures, in the make at 3eeca2f; its figures equal e7's (every stage at d73ef65, whole sign-off at 6564bb3). Top run t13 ran synthesis to placement in that make at d5490fb and its tree stage to the hand-off text at 3eeca2f; its first whole sign-off failed only the rebuilt check, and the whole run with `--record` after its views were renewed ran at b1081a3; the own checks ran on the first run's extraction at b1081a3. Rows that still name e6 or t10 were not measured again in 1.1. Engine run e6 ran synthesis to detailed routing at ad4e84d and its later stages at 752c177; top run t10 ran synthesis at ad4e84d, its floorplan and grid at 6f67067, scan insertion to detailed routing at 0ef840f and its ECO and later stages at 9ff7cf1; the scripts of each stage are the same at f96433f, where `make signoff` found every result up to date and ran both whole sign-off runs and the own checks in 42 minutes (runs/release.rst). The first whole runs of 1.0, with `--record`, ran at 0ef840f (e6) and b0f8a07 (t10).
