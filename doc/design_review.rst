@@ -125,13 +125,13 @@ The plan was reviewed against the requirements before design work began, and aga
    * - R3-1
      - Random bytes repeating every 3, 13 or 33 bytes: a live match ends whenever the next group's bucket lacks its offset (dropped at insertion, pushed out, or its read lost), so period 33 compresses to 1,789 bytes in 851 short matches.
      - high
-     - Candidates test eight bytes and carry a passing offset into the next group, and an extension read of the lowest live offset goes ahead of the candidates when the buckets missed it. Period 3, 13 and 33 now compress to 8, 41 and 41 bytes.
+     - Candidates test eight bytes and carry a passing offset into the next group, and an extension read of the first live entry's offset goes ahead of the candidates when the buckets missed it. Period 3, 13 and 33 now compress to 8, 41 and 41 bytes.
      - model tests of the carried offset and the extension read; compress unit bench with period data at WAYS 2, 3 and 4
    * - R3-2
      - At WAYS 2 the same period data compress to 1,373 to 1,620 bytes against 14 to 690 at WAYS 4, so WAYS changes the compress rate through the ratio.
      - high
-     - With R3-1 the period cases compress alike at every WAYS, and WAYS 2 was kept for size. WAYS still moves the ratio of mixed text (623 bytes a chunk at 2, 531 at 4), which matters only for chunks above 1 KiB.
-     - model figures per WAYS in the specification
+     - With R3-1 most period data compress to a few dozen bytes at every WAYS, but not all: a pattern can keep losing its match to bank conflicts, and the named patterns of the specification's Rates section give 2,093, 1,048 and 1,052 bytes at WAYS 2 against 10, 44 and 76 at WAYS 4. Over 1,000 random patterns, 184 of period 33 exceed 70 bytes at WAYS 2 and 186 at WAYS 4, and 95 and 74 of period 13. WAYS 2 was kept for size. WAYS also moves the ratio of mixed text (623 bytes a chunk at 2, 531 at 4), which matters only for chunks above 1 KiB.
+     - model figures per WAYS in the specification (scripts/period_sizes.py)
    * - R3-3
      - Fill traffic of period-33 data: during a drain, every other group's copy read straddles two words and takes two cycles, so the block falls to about 14.6 bytes a cycle.
      - high

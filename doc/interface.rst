@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - management reset, active low, asynchronous; synchronized inside
 
-Each reset input is synchronized in its own domain by a three-stage synchronizer. The logic of a domain is in reset from the cycle after the synchronizer's last stage asserts until the cycle after it releases. The valid and ready registers of the ports are reset from the second stage, so they fall one cycle before the logic behind them enters reset and rise no earlier than the cycle in which that logic leaves it. No port accepts a transfer while the logic behind it is in reset.
+Each reset input is synchronized in its own domain by a three-stage synchronizer. The logic of a domain is in reset from the cycle after the synchronizer's last stage asserts until the cycle after it releases. The valid and ready registers of the ports are reset from the second stage, so they fall one cycle before the logic behind them enters reset and rise no earlier than the cycle in which that logic leaves it. No port accepts a transfer while the logic behind it is in reset. desc_ready, src_ready, dst_valid and size_valid can still take a transfer at the third rising edge of core_clk after core_rst_n falls, are low from the fourth, and can rise again at the third edge after core_rst_n rises. reg_ack can still be high at the third rising edge of mgmt_clk after mgmt_rst_n falls and is low from the fourth. It rises again at the fourth edge after mgmt_rst_n rises at the earliest, for a request that is already high.
 
 Source and descriptors (south)
 ------------------------------
@@ -62,7 +62,7 @@ Source and descriptors (south)
      - 128
      - 16 source bytes, byte 0 of the beat in bits 7 to 0
 
-A transfer happens on a rising edge of core_clk where valid and ready are both high. Valid may rise at any time, and data must stay unchanged while valid is high and ready is low. Ready may rise and fall at any time.
+A transfer happens on a rising edge of core_clk where valid and ready are both high. Valid may rise at any time, and data must stay unchanged while valid is high and ready is low. Valid may also fall again before a transfer, because the block takes an offer only in a transfer. Ready may rise and fall at any time.
 
 .. list-table:: Descriptor
    :header-rows: 1
@@ -167,7 +167,7 @@ A compress chunk of S compressed bytes is written to S consecutive byte addresse
      - reserved
      - 0
 
-Chunks complete in descriptor order. For each chunk, the size record is offered only after the destination beat holding the chunk's last byte has been taken, and done_count increments in the cycle after the record is taken. The collector never offers a beat of the next chunk ahead of the current chunk's size record being offered, but may offer it while that record waits for size_ready.
+Chunks complete in descriptor order. For each chunk, the size record is offered only after the destination beat holding the chunk's last byte has been taken, and done_count shows the new count from the rising edge that takes the record. The collector never offers a beat of the next chunk ahead of the current chunk's size record being offered, but may offer it while that record waits for size_ready.
 
 Register port (east)
 --------------------
@@ -257,7 +257,7 @@ The port runs a four-phase handshake on mgmt_clk. The master raises reg_req with
 
 Within an engine's nine fail bits, bits 3 to 0 are hash banks 0 to 3, bits 7 to 4 history banks 0 to 3, and bit 8 the output FIFO. A fail bit is 1 when that macro failed the last BIST run, and all are 0 after the core reset. Bits of a register above those listed read 0. Only the eight addresses in the table are decoded, so an address whose bits 1 and 0 are not 0 reads 0 and ignores writes, and so does a write to a read-only register. DONE_COUNT and ERROR_COUNT wrap to 0 after their largest value. On a write, reg_rdata carries no meaning.
 
-Registers in the management domain answer within four mgmt_clk cycles of reg_req. An access to a core register crosses to the core clock and back through two-flip-flop synchronizers, and takes at most 12 mgmt_clk cycles while the core is running. STATUS bits 1 to 4 are core state brought across by synchronizers, and may lag by up to three mgmt_clk cycles.
+Registers in the management domain and addresses that are not decoded answer within four mgmt_clk cycles of reg_req, and reg_ack falls within two mgmt_clk cycles after reg_req falls. An access to a core register crosses to the core clock and back through two-flip-flop synchronizers, and takes at most 12 mgmt_clk cycles while the core is running. STATUS bits 1 to 4 are core state brought across by synchronizers, and may lag by up to three mgmt_clk cycles. Bit 0 follows the core domain's reset within three mgmt_clk cycles, so a core reset that holds the core logic in reset for less than one mgmt_clk period may not show in it. After a management reset, bits 0 to 4 read 0 until two mgmt_clk cycles after the register port leaves reset, because their synchronizers restart, so a read during a BIST run can show 0x0 and then 0x2.
 
 Accesses during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +269,7 @@ BIST start
 
 A write of 1 to CONTROL bit 0 asks for a BIST run, and a write of 0 does nothing. The block first lowers desc_ready and src_ready and lets its port registers drain for a few cycles. It then checks that the port registers are empty, no chunk is in flight and every engine is idle. If so, the run starts: STATUS bit 1 rises, bits 2 to 4 clear, and all 37 macros are tested in parallel. At the end of the run bits 2 and 3 are set and the fail registers hold the result, and 12 core cycles later STATUS bit 1 falls, so a read that finds bit 1 low after a run also finds bit 2 set. Each engine then clears its hash banks, and desc_ready and src_ready stay low until every clear has ended. A run takes at most 20,000 core cycles from the request to STATUS bit 1 falling. BIST_FAIL0 and BIST_FAIL1 keep the previous run's result, or 0 after a core reset, until the end of a run.
 
-If the check fails, the start is refused: STATUS bit 4 rises, desc_ready and src_ready rise again and traffic goes on. A descriptor or beat taken in the cycles after the request is part of that traffic, so it always refuses the start. A source beat that waits in its port register for its descriptor keeps the port registers from emptying, so a request in that state is refused too. An engine that is clearing its hash banks, after a core reset or after BIST, is not idle, and a request in that time is refused.
+If the check fails, the start is refused: STATUS bit 4 rises, desc_ready and src_ready rise again and traffic goes on. A descriptor or beat taken in the cycles after the request is part of that traffic, so it always refuses the start. A source beat that waits in its port register for its descriptor keeps the port registers from emptying, so a request in that state is refused too. An engine that is clearing its hash banks after a core reset is not idle, and a request in that time is refused.
 
 The start is decided 8 core cycles after the core side carries out the write. STATUS read four mgmt_clk cycles or more after reg_ack of the write rises therefore shows bit 1 for a run that started or bit 4 for a refusal. Bit 4 stays set from a refusal until the next run starts, so it tells nothing about a new request before that wait. A BIST request made while an earlier one is being drained, checked, run or followed by its hash clear is ignored and leaves STATUS unchanged. A core reset clears STATUS bits 1 to 4 and the fail registers.
 

@@ -90,9 +90,9 @@ The parse handles one group in each slot, in order, slot n for group n. It reads
 
 2. Hash lookups. For each position p = 4n + i, i from 0 to 3, with p at most 4092, the hash gives a bank, a row and a tag. In the order i = 0, 1, 2, 3, a position whose hash bank has already been taken by an earlier position of the same group is dropped, and its position is not inserted. Every other position reads its bucket, seeing every insertion of earlier slots and of earlier positions of this slot, and its own position is then inserted into that bucket. Position 4n always has its bank.
 
-3. Extension offset. If the live set after the decision of slot n-4 was not empty, slot n has an extension offset e, the offset of that live set's lowest entry (see Decision). The extension read is made only if e is among the offsets of the entries that passed in slot n-3. It goes ahead of the candidates if e is missing from the offsets of the ways that passed in slot n-3 or in slot n-4, and after the candidates otherwise.
+3. Extension offset. If the live set after the decision of slot n-4 was not empty, slot n has an extension offset e, the offset of that live set's first entry in list order (see Decision). The extension read is made only if e is among the offsets of the entries that passed in slot n-3. It goes after the candidates only if e is among the offsets of the ways that passed in slot n-3 and also among those of the ways that passed in slot n-4, and ahead of them otherwise.
 
-4. History reads. The bucket read for position p = 4n gives, for each way j below WAYS, the entry (q, t). The way is a candidate if t equals the tag of p and q is less than p. Its offset is d = p - q. A candidate asks for history word floor(q/8), and also for the next word if q mod 8 is not 0, so that it sees bytes q to q+7. The extension read asks for the word that holds byte r = p - e, and also for the next word if r mod 8 is more than 4. The requests are served in this order: the extension read if it goes ahead, the candidates in the order of j, and the extension read if it goes after them. A request whose banks are all free in this slot takes them. A request whose bank is taken, by the own read or by an earlier request, is dropped and does not pass. A candidate that takes its banks passes if bytes q to q+3 equal bytes p to p+3 of the chunk, and it also extends if n is below 1023 and bytes q+4 to q+7 equal bytes p+4 to p+7. The extension read passes if bytes r to r+3 equal bytes p to p+3.
+4. History reads. The bucket read for position p = 4n gives, for each way j below WAYS, the entry (q, t). The way is a candidate if t equals the tag of p and q is less than p. Its offset is d = p - q. A candidate asks for history word floor(q/8), and also for the next word if q mod 8 is not 0, so that it sees bytes q to q+7. The word after word 511 is word 0, in bank 0. The extension read asks for the word that holds byte r = p - e, and also for the next word if r mod 8 is more than 4. The requests are served in this order: the extension read if it goes ahead, the candidates in the order of j, and the extension read if it goes after them. A request whose banks are all free in this slot takes them. A request whose bank is taken, by the own read or by an earlier request, is dropped and does not pass. A candidate that takes its banks passes if bytes q to q+3 equal bytes p to p+3 of the chunk, and it also extends if n is below 1023 and bytes q+4 to q+7 equal bytes p+4 to p+7. The extension read passes if bytes r to r+3 equal bytes p to p+3.
 
 5. Early own read. If slot n had no forced own read, m is at most 511 and at most floor(n/2) + 8, and bank m mod 4 is still free, the own read takes it and m advances.
 
@@ -106,10 +106,10 @@ Decision
 The decision runs once a slot, in slot order, on the passing entries of group n. The candidates that passed come first, in the order of j, with their offsets. The extension read follows if it passed, with offset e. Last comes a carried entry for each candidate of group n-1 that extended, in the order of j, with that candidate's offset. A carried entry needs no read, because the eight bytes tested for group n-1 have already covered group n. Let P be this list. The decision keeps a live set, the entries of the previous group whose offsets are still matching, in the same order, and the group where the current match started.
 
 - An entry of P continues the match if some entry of the live set has the same offset. If the live set is not empty and some entry continues, the group belongs to the match and the live set becomes the entries that continue.
-- Otherwise, if the live set is not empty, the match has ended with group n-1. A match token is written with the offset of the lowest entry in the live set and the number of groups from the start group to n-1.
+- Otherwise, if the live set is not empty, the match has ended with group n-1. A match token is written with the offset of the live set's first entry in list order and the number of groups from the start group to n-1.
 - Then, if P is not empty, a new match starts at group n with P as its live set. If P is empty, the live set is emptied and a literal token is written for group n.
 
-After slot 1023 a match that is still live is written as a token. A slot can write two tokens: the end of a match, then a literal. The live entries all started at the same group and have lasted equally long, so taking the lowest of them picks one of the longest matches among them, and after any match the parse goes on with the next group.
+After slot 1023 a match that is still live is written as a token. A slot can write two tokens: the end of a match, then a literal. The live entries all started at the same group and have lasted equally long, so taking the first of them picks one of the longest matches among them, and after any match the parse goes on with the next group.
 
 The decision is a one-cycle loop in the RTL. The equality of the offsets of the entries of consecutive groups, and the pass results, are registered a cycle ahead of it, so the loop is the live set ANDed with a precomputed table and an OR per entry. The reads of slot n never wait for a decision in progress. Its extension offset is registered from the decision of slot n-4, and the tests on slot n-3 use that slot's registered pass results.
 
@@ -478,7 +478,62 @@ Rates
 
 Throughput is counted in uncompressed bytes: source bytes for compress and destination bytes for decompress. One engine takes 1024 slots for a chunk, at four bytes a cycle in either mode, so the four engines give up to 16 bytes a cycle and about 15.8 in steady state. In decompress mode the decoder writes one group a cycle whatever the tokens, including while the previous chunk drains, and loses a cycle there only after a cycle in which the drain read no beat.
 
-In compress mode the collector drains one chunk at a time at 8 bytes a cycle from the output FIFO, so each engine must hold about three quarters of its chunk's output until its turn. The FIFO holds 1 KiB, so the full rate holds while chunks compress to 1 KiB or less, and an engine stalls on a full FIFO beyond that. The workload's text-like chunks compress to 623 bytes on average and 771 at most at WAYS 2, and random bytes repeating every 3, 13, 33 or 64 bytes compress to at most 70 bytes at every WAYS, so both keep the full rate.
+In compress mode the collector drains one chunk at a time at 8 bytes a cycle from the output FIFO, so each engine must hold about three quarters of its chunk's output until its turn. The FIFO holds 1 KiB, so the full rate holds while chunks compress to 1 KiB or less, and an engine stalls on a full FIFO beyond that. The workload's text-like chunks compress to 623 bytes on average and 771 at most at WAYS 2, so the workload keeps the full rate.
+
+Random bytes that repeat with a short period mostly compress to a few dozen bytes, but a match ends wherever a bank conflict drops the read that would continue it, and some patterns lose their matches again and again. The repeated pattern c5 52 bb gives 2,093 bytes at WAYS 2, because every third group the forced own read takes the bank of the next offset-3 candidate. That happens to a period-3 pattern whose positions 0 and 2 fall in one bucket with different tags, about one in a thousand. A chunk above 1 KiB runs at the reduced rate below.
+
+.. list-table:: Compressed size of periodic chunks in bytes, reference model (scripts/period_sizes.py, seed 1)
+   :header-rows: 1
+
+   * - period
+     - pattern
+     - WAYS 2
+     - WAYS 3
+     - WAYS 4
+   * - 3
+     - c5 52 bb
+     - 2,093
+     - 10
+     - 10
+   * - 13
+     - 0c 2d 5e aa 61 42 d8 71 ee cf b7 8e 6a
+     - 1,048
+     - 44
+     - 44
+   * - 33
+     - 6d a2 2e 5d 98 8a 9a 7c 2e 35 f3 ba e0 b3 7a 01 f5 33 11 41 44 7c fa f1 6d e1 53 6e 57 5e 26 78 16
+     - 1,052
+     - 177
+     - 76
+
+.. list-table:: 1,000 random patterns of each period, reference model (scripts/period_sizes.py, seed 1)
+   :header-rows: 1
+
+   * - period
+     - above 70 bytes at WAYS 2
+     - largest at WAYS 2
+     - above 70 bytes at WAYS 4
+     - largest at WAYS 4
+   * - 3
+     - 1
+     - 2,093
+     - 0
+     - 16
+   * - 13
+     - 95
+     - 957
+     - 74
+     - 953
+   * - 33
+     - 184 (10 above 1 KiB)
+     - 1,412
+     - 186 (5 above 1 KiB)
+     - 1,167
+   * - 64
+     - 5
+     - 76
+     - 3
+     - 76
 
 .. list-table:: Measured rates, bench runs workload and rates
    :header-rows: 1
@@ -502,7 +557,7 @@ In compress mode the collector drains one chunk at a time at 8 bytes a cycle fro
      - 4,224
      - 5.20
 
-Above 1 KiB a chunk the rate falls with the compressed size S, because the collector then waits on each engine in turn: compress-only traffic runs at about 4096 x 8 / S bytes a cycle once the FIFO is full, and incompressible fill is further bounded by the south port at 16 x 4096 / 4224, or 15.5.
+Above 1 KiB a chunk the collector waits on each engine in turn. Once the output FIFOs are full, a chunk holds the collector about as long as its engine needs to produce the part of its output that its FIFO could not hold, so the rate depends on where in the chunk the output arises and not on the compressed size alone. The table's compress-only figures hold for their data: 7.59 bytes a cycle is measured on the noisy chunks of the compress_2k case (2,007 bytes each) from the 4th to the 32nd of 32 completions, and chunks of about the same size whose output arises later in the chunk run slower. Incompressible fill is further bounded by the south port at 16 x 4096 / 4224, or 15.5.
 
 A change of mode on an engine costs a stall. A compress chunk that follows a decompress chunk waits, before its parse starts, for the collector to drain the decompress chunk and for the hash clear of 128 cycles, which overlaps that wait. A decompress chunk that follows a compress chunk waits for the parse to release the hash banks before its input enters the ring. In the workload, whose eight runs give seven changes of mode on each engine, the whole run reaches 15.18 bytes a cycle against 15.57 for fill only.
 
