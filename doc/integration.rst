@@ -282,7 +282,7 @@ Both levels are signed off: engine run e6 and top run t10 end SIGNOFF PASS in ev
 - The kit has no LVS deck: signoff traces the GDS's metal and vias to the cells' pins and extracts no device. It has no antenna rules either, so no antenna check ran.
 - The DRC deck ran on sampled windows: 36 of the engine's 153 and 130 of the top's 646, drawn by signoff's default seed. The other windows were not run.
 - The IR figures are static, at the bench workload's power, with the supplies ideal at the engine's M6 pins and at the top's bump points.
-- The compress rate falls above 1 KiB of compressed size a chunk and depends on where in the chunk the output arises, as the specification states: 7.59 bytes a cycle on the compress_2k case's noisy chunks of 2,007 bytes, from the 4th to the 32nd of 32 completions, and 5.20 on incompressible data (bench run rates, against about 8 and 5.3 in the plan). Chunks of the same size whose output arises later in the chunk run slower. Fill runs at 15.57.
+- The compress rate falls above 1 KiB of compressed size a chunk and depends on where in the chunk the output arises, as the specification states: 7.59 bytes a cycle on the compress_2k case's noisy chunks of 2,007 bytes, from the 4th to the 32nd of 32 completions, and 5.20 on incompressible data (bench run rates, against about 8 and 5.3 in the plan). Chunks of the same size ran at 5.20 with their output early in the chunk and at 15.56 with it late (runs/rate_probe.rst). Fill runs at 15.57.
 - The same-word rule (design review, R3-5) drops 3.9% of the workload's candidates and costs 3.0% of its compressed size on the reference model; a fix is a functional change for after this release.
 - The hold margin at FF is 3.7 ps inside the engine and 6.1 ps in the top (signoff, e6 and t10); flat timing of both levels together reads +3.7 ps, at the engines' own paths (make flat-timing in make signoff).
 - In release 1.1 (engine run e8, top run t13) the hold margin at FF is 5.6 ps inside the engine and 3.0 ps in the top, and the top's setup margin at SS is 3.3 ps, on scan_in[36] to engine 3; flat timing of both levels together reads setup +1.8 ps and hold +3.0 ps (make flat-timing).

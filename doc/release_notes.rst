@@ -199,7 +199,7 @@ The bench's rates on the RTL (bench runs workload and rates): 15.35 bytes a cycl
 Known limits
 ------------
 
-- The compress rate falls above 1 KiB of compressed size a chunk and depends on where in the chunk the output arises, as the specification states: 7.59 bytes a cycle on the compress_2k case's noisy chunks of 2,007 bytes, from the 4th to the 32nd of 32 completions, and 5.20 on incompressible data (bench run rates, against about 8 and 5.3 in the plan). Chunks of the same size whose output arises later in the chunk run slower.
+- The compress rate falls above 1 KiB of compressed size a chunk and depends on where in the chunk the output arises, as the specification states: 7.59 bytes a cycle on the compress_2k case's noisy chunks of 2,007 bytes, from the 4th to the 32nd of 32 completions, and 5.20 on incompressible data (bench run rates, against about 8 and 5.3 in the plan). Chunks of the same size ran at 5.20 with their output early in the chunk and at 15.56 with it late (runs/rate_probe.rst).
 - The register files have a typical timing view only, so timing through a macro is an estimate under a 10% derate, and their power is the specification's budget for one macro.
 - The kit has no LVS deck and no antenna rules: signoff traces metal and vias to the cells' pins, extracts no device, and runs no antenna check. Its DRC deck runs on sampled windows (36 of the engine's 153, 130 of the top's 646).
 - The IR figures are static, at the workload's power.

@@ -557,7 +557,7 @@ Random bytes that repeat with a short period mostly compress to a few dozen byte
      - 4,224
      - 5.20
 
-Above 1 KiB a chunk the collector waits on each engine in turn. Once the output FIFOs are full, a chunk holds the collector about as long as its engine needs to produce the part of its output that its FIFO could not hold, so the rate depends on where in the chunk the output arises and not on the compressed size alone. The table's compress-only figures hold for their data: 7.59 bytes a cycle is measured on the noisy chunks of the compress_2k case (2,007 bytes each) from the 4th to the 32nd of 32 completions, and chunks of about the same size whose output arises later in the chunk run slower. Incompressible fill is further bounded by the south port at 16 x 4096 / 4224, or 15.5.
+Above 1 KiB a chunk the collector waits on each engine in turn. An engine's output FIFO fills where the chunk's output arises, and from then on the chunk holds the collector for about as long as the engine needs to parse the rest of the chunk, so the rate depends on where the output arises and not on the compressed size alone. The table's 7.59 bytes a cycle holds for the noisy chunks of the compress_2k case (2,007 bytes each, noise spread evenly), from the 4th to the 32nd of 32 completions. Chunks of about 2,040 bytes ran at 5.20 with their output in the first 1,568 bytes of input and at 15.56 with it in the last 1,568 (runs/rate_probe.rst). No data fills the FIFO sooner than incompressible data, so its 5.20 is about the lowest compress rate. Incompressible fill is further bounded by the south port at 16 x 4096 / 4224, or 15.5.
 
 A change of mode on an engine costs a stall. A compress chunk that follows a decompress chunk waits, before its parse starts, for the collector to drain the decompress chunk and for the hash clear of 128 cycles, which overlaps that wait. A decompress chunk that follows a compress chunk waits for the parse to release the hash banks before its input enters the ring. In the workload, whose eight runs give seven changes of mode on each engine, the whole run reaches 15.18 bytes a cycle against 15.57 for fill only.
 

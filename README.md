@@ -14,7 +14,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | --- | --- | --- | --- | --- | --- |
 | sustained rate, 256-chunk workload | at least 15.0 bytes a cycle | 15.35 (whole run 15.18) | met | bench run workload | b68ca17 |
 | fill-only rate | | 15.57 bytes a cycle | no limit | bench run rates | b68ca17 |
-| compress rate above 1 KiB a chunk: compress_2k (noisy, 2,007 bytes a chunk, 4th to 32nd of 32 completions), incompressible | about 8 and 5.3 in the plan | 7.59 and 5.20; the rate depends on where in the chunk the output arises, and chunks of the same size whose output arises later run slower | near the plan for these data | bench run rates | b68ca17 |
+| compress rate above 1 KiB a chunk: compress_2k (noisy, 2,007 bytes a chunk, 4th to 32nd of 32 completions), incompressible | about 8 and 5.3 in the plan | 7.59 and 5.20; the rate depends on where in the chunk the output arises: chunks of about 2,040 bytes ran at 5.20 with it early and 15.56 with it late | near the plan for these data | bench run rates; rate probe (runs/rate_probe.rst) | b68ca17; d6c0bd3 |
 | memory BIST, all 37 macros | at most 20,000 core cycles | 3,554 on the RTL and on the final netlists | met | bench run bist; `make bist-sim` on the final netlists of e6 and t10, and of e8 and t13 | b68ca17 (bench), f96433f and b1081a3 (bist-sim) |
 | bench runs passing | 12 of 12 | 12 of 12, and on the synthesized and final netlists from four starts at both levels (gatesim, 24 of 24) | met | gatesim in the whole runs of e6 and t10, and of e8 and t13 | f96433f, 3eeca2f, b1081a3 |
 | line and branch coverage, both levels | at least 90% | top 99.9% and 99.5%, engine 99.8% and 99.6% | met | whole runs of e6 and t10, and of e8 and t13 (the same figures); also in CI | f96433f, 3eeca2f, b1081a3 |
