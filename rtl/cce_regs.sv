@@ -72,6 +72,18 @@ module cce_regs (
     end
   end
 
+  // after a reset the acknowledge synchronizer starts from zero, so a crossing
+  // waits until it has refilled and shows the core side's acknowledge low.
+  logic [1:0] refill;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      refill <= '0;
+    end else begin
+      refill <= {refill[0], 1'b1};
+    end
+  end
+
   // four-phase handshake on both sides. a core access waits for the previous
   // crossing to return to zero before it raises the request.
   typedef enum logic [1:0] {
@@ -91,7 +103,7 @@ module cce_regs (
         WAIT_REQUEST: begin
           if (request && !core_register) begin
             state <= ACKNOWLEDGED;
-          end else if (request && !ack_seen) begin
+          end else if (request && !ack_seen && refill[1]) begin
             state <= CROSSING;
             cross_req <= 1'b1;
           end
@@ -112,27 +124,30 @@ module cce_regs (
   end
 
   always_ff @(posedge clock) begin
-    if (state == WAIT_REQUEST && request && core_register && !ack_seen) begin
+    if (state == WAIT_REQUEST && request && core_register && !ack_seen && refill[1]) begin
       cross_write <= write;
       cross_index <= address[4:2];
       cross_data <= write_data;
     end
   end
 
+  // every answer needs the request, because a management reset clears the
+  // state an edge after the request and an aborted access can still see its
+  // acknowledge return in between.
   always_ff @(posedge clock) begin
     if (reset_early) begin
       reg_ack <= 1'b0;
     end else begin
-      reg_ack <= (state == ACKNOWLEDGED && request)
-              || (state == WAIT_REQUEST && request && !core_register)
-              || (state == CROSSING && ack_seen);
+      reg_ack <= request && (state == ACKNOWLEDGED
+                          || (state == WAIT_REQUEST && !core_register)
+                          || (state == CROSSING && ack_seen));
     end
   end
 
   always_ff @(posedge clock) begin
     if (state == WAIT_REQUEST && request && !core_register) begin
       reg_rdata <= local_value;
-    end else if (state == CROSSING && ack_seen) begin
+    end else if (state == CROSSING && request && ack_seen) begin
       reg_rdata <= cross_rdata;
     end
   end

@@ -41,6 +41,7 @@ module cce_top (
   logic core_reset_early;
   logic mgmt_reset;
   logic mgmt_reset_early;
+  logic mgmt_reset_span;
   logic mgmt_reset_core;
 
   cce_reset_sync u_core_reset (
@@ -48,7 +49,8 @@ module cce_top (
     .reset_n_in(core_rst_n),
     .test_mode(test_mode),
     .reset_early(core_reset_early),
-    .reset(core_reset)
+    .reset(core_reset),
+    .reset_span()
   );
 
   cce_reset_sync u_mgmt_reset (
@@ -56,16 +58,20 @@ module cce_top (
     .reset_n_in(mgmt_rst_n),
     .test_mode(test_mode),
     .reset_early(mgmt_reset_early),
-    .reset(mgmt_reset)
+    .reset(mgmt_reset),
+    .reset_span(mgmt_reset_span)
   );
 
-  // the core side of the register crossing follows the management reset
+  // the core side of the register crossing enters reset with mgmt_rst_n and
+  // stays there until the management side has left it, which withdraws an
+  // aborted request first. Released any earlier, it would take that request as new.
   cce_reset_sync u_mgmt_reset_core (
     .clock(core_clk),
-    .reset_n_in(mgmt_rst_n),
+    .reset_n_in(mgmt_rst_n && !mgmt_reset_span),
     .test_mode(test_mode),
     .reset_early(),
-    .reset(mgmt_reset_core)
+    .reset(mgmt_reset_core),
+    .reset_span()
   );
 
   // south ports

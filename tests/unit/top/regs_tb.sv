@@ -13,6 +13,7 @@ module regs_tb;
   // latency bounds, which hold at 1.111 ns, are not checked
   real core_half_period;
   int  core_period_ps;
+  int  core_offset_ps;
   logic check_bounds;
 
   initial begin
@@ -23,7 +24,10 @@ module regs_tb;
       core_half_period = 0.5555;
       check_bounds = 1'b1;
     end
-    #0.37;
+    if (!$value$plusargs("core_offset_ps=%d", core_offset_ps)) begin
+      core_offset_ps = 370;
+    end
+    #(core_offset_ps / 1000.0);
     forever #(core_half_period) core_clk = !core_clk;
   end
 
@@ -32,6 +36,7 @@ module regs_tb;
   logic core_reset_early;
   logic mgmt_reset;
   logic mgmt_reset_early;
+  logic mgmt_reset_span;
   logic mgmt_reset_core;
 
   cce_reset_sync u_core_reset (
@@ -39,7 +44,8 @@ module regs_tb;
     .reset_n_in(core_rst_n),
     .test_mode(1'b0),
     .reset_early(core_reset_early),
-    .reset(core_reset)
+    .reset(core_reset),
+    .reset_span()
   );
 
   cce_reset_sync u_mgmt_reset (
@@ -47,15 +53,17 @@ module regs_tb;
     .reset_n_in(mgmt_rst_n),
     .test_mode(1'b0),
     .reset_early(mgmt_reset_early),
-    .reset(mgmt_reset)
+    .reset(mgmt_reset),
+    .reset_span(mgmt_reset_span)
   );
 
   cce_reset_sync u_mgmt_reset_core (
     .clock(core_clk),
-    .reset_n_in(mgmt_rst_n),
+    .reset_n_in(mgmt_rst_n && !mgmt_reset_span),
     .test_mode(1'b0),
     .reset_early(),
-    .reset(mgmt_reset_core)
+    .reset(mgmt_reset_core),
+    .reset_span()
   );
 
   // core registers: a counter that moves, and fixed values
@@ -148,19 +156,59 @@ module regs_tb;
     end
   endtask
 
-  // the acknowledge only rises on a request and holds until the request falls
-  logic ack_before;
-  logic req_before;
+  // the acknowledge only rises on a request and holds until the request falls.
+  // a master that drops its request as mgmt_rst_n falls can still get one
+  // acknowledge at the next edge, because the port took the request at the
+  // last edge before the fall, so that one is allowed.
+  logic        ack_before;
+  logic        req_before;
+  logic        req_earlier = 1'b0;
+  logic        rst_n_before = 1'b0;
+  logic        rst_n_earlier = 1'b0;
+  int          ack_rises = 0;
+  logic [31:0] ack_rdata;
 
   always @(posedge mgmt_clk) begin
-    if (reg_ack && !ack_before && !req_before) begin
-      fail("acknowledge without a request");
+    if (reg_ack && !ack_before) begin
+      ack_rises++;
+      ack_rdata = reg_rdata;
+      if (!req_before && !(req_earlier && rst_n_earlier && !rst_n_before)) begin
+        fail("acknowledge without a request");
+      end
     end
     if (ack_before && !reg_ack && req_before && mgmt_rst_n) begin
       fail("acknowledge fell while the request was high");
     end
     ack_before = reg_ack;
+    req_earlier = req_before;
     req_before = reg_req;
+    rst_n_earlier = rst_n_before;
+    rst_n_before = mgmt_rst_n;
+  end
+
+  // the acknowledge is low from the fourth edge after mgmt_rst_n falls until
+  // the fourth edge after it rises
+  int   edges_after_fall = 0;
+  int   edges_after_rise = 0;
+  logic rst_n_last = 1'b0;
+
+  always @(posedge mgmt_clk) begin
+    if (!mgmt_rst_n && rst_n_last) begin
+      edges_after_fall = 1;
+      edges_after_rise = 0;
+    end else if (edges_after_fall > 0) begin
+      edges_after_fall++;
+      if (mgmt_rst_n) begin
+        edges_after_rise++;
+      end
+      if (edges_after_rise >= 4) begin
+        edges_after_fall = 0;
+      end
+    end
+    rst_n_last = mgmt_rst_n;
+    if (reg_ack && edges_after_fall >= 4) begin
+      fail($sformatf("acknowledge high at edge %0d after mgmt_rst_n fell", edges_after_fall));
+    end
   end
 
   // one access; returns the mgmt cycles from request to acknowledge, or -1
@@ -185,6 +233,150 @@ module regs_tb;
       @(negedge mgmt_clk);
     end
     accesses++;
+  endtask
+
+  // bist requests of one trial, split at the management reset reaching the
+  // core half
+  logic core_half_reset = 1'b0;
+  int   early_requests = 0;
+  int   late_requests = 0;
+
+  always @(posedge core_clk) begin
+    if (bist_request) begin
+      if (core_half_reset) begin
+        late_requests++;
+      end else begin
+        early_requests++;
+      end
+    end
+    if (mgmt_reset_core) begin
+      core_half_reset = 1'b1;
+    end
+  end
+
+  int mgmt_cycles;
+
+  always @(posedge mgmt_clk) begin
+    mgmt_cycles++;
+  end
+
+  realtime core_edge_time;
+  realtime core_period_seen;
+
+  always @(posedge core_clk) begin
+    core_period_seen = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  // fifth of the core period in which the next mgmt_clk rising edge falls,
+  // called at a falling edge
+  function automatic int next_edge_phase();
+    realtime since;
+    since = $realtime + 2.0 - core_edge_time;
+    since = since - core_period_seen * $floor(since / core_period_seen);
+    return int'($floor(5.0 * since / core_period_seen));
+  endfunction
+
+  // an access cut by a two-cycle management reset right after the given edge
+  // of it, then optionally the next access raised as the reset ends. phase
+  // sets where core_clk stands at the edge that takes the request, and offset
+  // moves the reset within its cycle, so both crossings meet every core phase.
+  task automatic reset_in_crossing(input logic abort_write, input int edge_count,
+                                   input int phase, input real offset,
+                                   input logic next_access, input logic next_write,
+                                   output logic failed);
+    string       label;
+    logic        acknowledged;
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    int          cycles;
+    int          reset_end;
+    int          rises_before;
+    logic        aborted_done;
+    int          errors_before;
+    errors_before = errors;
+    label = abort_write ? "CONTROL write" : "ERROR_COUNT read";
+    label = $sformatf("%s cut after edge %0d (phase %0d, offset %.3f)", label, edge_count, phase,
+                      offset);
+
+    // aborted access
+    @(negedge mgmt_clk);
+    for (int wait_cycles = 0; wait_cycles < 100 && next_edge_phase() != phase; wait_cycles++) begin
+      @(negedge mgmt_clk);
+    end
+    core_half_reset = 1'b0;
+    early_requests = 0;
+    late_requests = 0;
+    rises_before = ack_rises;
+    reg_req = 1'b1;
+    reg_write = abort_write;
+    reg_addr = abort_write ? 8'h08 : 8'h1C;
+    reg_wdata = 32'h1;
+
+    // two-cycle reset
+    repeat (edge_count) @(posedge mgmt_clk);
+    #(offset);
+    mgmt_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (2) @(posedge mgmt_clk);
+    acknowledged = reg_ack;
+    #(offset);
+    mgmt_rst_n = 1'b1;
+    reset_end = mgmt_cycles;
+    aborted_done = ack_rises != rises_before;
+    if (aborted_done && !abort_write && ack_rdata != 32'h0000_BEEF) begin
+      fail($sformatf("%s: acknowledged with %h", label, ack_rdata));
+    end
+
+    // next access, raised in the cycle the reset ends unless the aborted
+    // access was still acknowledged at the last edge
+    if (next_access) begin
+      while (acknowledged) begin
+        @(posedge mgmt_clk);
+        acknowledged = reg_ack;
+        #(offset);
+      end
+      low = done_count;
+      reg_req = 1'b1;
+      reg_write = next_write;
+      reg_addr = next_write ? 8'h08 : 8'h14;
+      reg_wdata = 32'h1;
+      cycles = 0;
+      do begin
+        @(negedge mgmt_clk);
+        cycles++;
+      end while (!reg_ack && cycles < 200);
+      value = reg_rdata;
+      high = done_count;
+      reg_req = 1'b0;
+      while (reg_ack) begin
+        @(negedge mgmt_clk);
+      end
+      accesses++;
+      if (cycles >= 200) begin
+        fail($sformatf("%s: next access never acknowledged", label));
+      end else if (!next_write && (value < low || value > high)) begin
+        fail($sformatf("%s: DONE_COUNT read gave %h, outside %h to %h", label, value, low, high));
+      end
+    end
+
+    // bist requests up to 60 cycles after the reset
+    while (mgmt_cycles < reset_end + 60) begin
+      @(negedge mgmt_clk);
+    end
+    if (early_requests > (abort_write ? 1 : 0)) begin
+      fail($sformatf("%s: %0d BIST requests before the reset reached the core half", label,
+                     early_requests));
+    end
+    if (abort_write && aborted_done && early_requests != 1) begin
+      fail($sformatf("%s: acknowledged without its BIST request", label));
+    end
+    if (late_requests != (next_access && next_write ? 1 : 0)) begin
+      fail($sformatf("%s: %0d BIST requests after the reset reached the core half, expected %0d",
+                     label, late_requests, next_access && next_write ? 1 : 0));
+    end
+    failed = errors != errors_before;
   endtask
 
   function automatic logic [31:0] expected_fixed(input logic [7:0] address, input logic in_reset);
@@ -226,6 +418,11 @@ module regs_tb;
     int cycles;
     int requests_before;
     logic [7:0] address;
+    logic failed;
+    int crossing_cases;
+    int crossing_failures;
+    int abort_cases;
+    int abort_failures;
     errors = 0;
     accesses = 0;
     reg_req = 1'b0;
@@ -357,6 +554,42 @@ module regs_tb;
       check_read(8'h1C, 12);
       check_read(8'h00, 4);
     end
+
+    // a two-cycle management reset at every cycle of a core read's and of a
+    // CONTROL write's crossing, with the next access raised as it ends
+    crossing_cases = 0;
+    crossing_failures = 0;
+    for (int abort_write = 0; abort_write < 2; abort_write++) begin
+      for (int edge_count = 1; edge_count <= 7; edge_count++) begin
+        for (int phase = 0; phase < 5; phase++) begin
+          for (int step = 0; step < 4; step++) begin
+            for (int next_write = 0; next_write < 2; next_write++) begin
+              reset_in_crossing(abort_write[0], edge_count, phase, 0.1 + step * 0.278, 1'b1,
+                                next_write[0], failed);
+              crossing_cases++;
+              crossing_failures += int'(failed);
+            end
+          end
+        end
+      end
+    end
+    $display("regs_tb: next access after a reset in a crossing: %0d of %0d cases failed",
+             crossing_failures, crossing_cases);
+
+    // an aborted CONTROL write and no later access
+    abort_cases = 0;
+    abort_failures = 0;
+    for (int edge_count = 1; edge_count <= 7; edge_count++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        for (int step = 0; step < 4; step++) begin
+          reset_in_crossing(1'b1, edge_count, phase, 0.1 + step * 0.278, 1'b0, 1'b0, failed);
+          abort_cases++;
+          abort_failures += int'(failed);
+        end
+      end
+    end
+    $display("regs_tb: aborted CONTROL write alone: %0d of %0d cases failed",
+             abort_failures, abort_cases);
 
     $display("regs_tb: %0d accesses, %0d errors", accesses, errors);
     if (errors == 0) begin

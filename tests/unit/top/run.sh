@@ -28,7 +28,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert -j 4 \
   rtl/cce_sync.sv rtl/cce_reset_sync.sv rtl/cce_regs.sv rtl/cce_reg_cdc.sv tests/unit/top/regs_tb.sv \
   > "$build/regs.build.log" 2>&1
 
-for run in "" "+core_period_ps=7300" "+core_period_ps=3900"; do
+for run in "" "+core_period_ps=7300" "+core_period_ps=3900" "+core_offset_ps=444" "+core_offset_ps=518"; do
   log="$build/regs$(echo "$run" | tr ' +=' '___').log"
   "$build/regs/regs_tb" $run > "$log" 2>&1 || true
   if grep -qx PASS "$log" && ! grep -q '%Error' "$log"; then
