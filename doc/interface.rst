@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - management reset, active low, asynchronous; synchronized inside
 
-Each reset input is synchronized in its own domain by a three-stage synchronizer. The logic of a domain is in reset from the cycle after the synchronizer's last stage asserts until the cycle after it releases. The valid and ready registers of the ports are reset from the second stage, so they fall one cycle before the logic behind them enters reset and rise no earlier than the cycle in which that logic leaves it. No port accepts a transfer while the logic behind it is in reset. desc_ready, src_ready, dst_valid and size_valid can still take a transfer at the third rising edge of core_clk after core_rst_n falls, are low from the fourth, and can rise again at the third edge after core_rst_n rises. reg_ack can still be high at the third rising edge of mgmt_clk after mgmt_rst_n falls and is low from the fourth. It rises again at the fourth edge after mgmt_rst_n rises at the earliest, for a request that is already high.
+Each reset input is synchronized in its own domain by a three-stage synchronizer, so it must be held low for at least two periods of its clock while the clock runs. The logic of a domain is in reset from the cycle after the synchronizer's last stage asserts until the cycle after it releases. The valid and ready registers of the ports are reset from the second stage, so they fall one cycle before the logic behind them enters reset and rise no earlier than the cycle in which that logic leaves it. No port accepts a transfer while the logic behind it is in reset. desc_ready, src_ready, dst_valid and size_valid can still take a transfer at the third rising edge of core_clk after core_rst_n falls, are low from the fourth, and can rise again at the third edge after core_rst_n rises. reg_ack can still be high at the third rising edge of mgmt_clk after mgmt_rst_n falls and is low from the fourth. It rises again at the fourth edge after mgmt_rst_n rises at the earliest, for a request that is already high.
 
 Source and descriptors (south)
 ------------------------------

@@ -140,9 +140,22 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n
 set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 
 # core and management crossings
-# mgmt_clk and core_clk are asynchronous. The register request and acknowledge cross through two-flip-flop
-# synchronizers and the data beside them is held while they are up, so only the wire delay is bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
-set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+# In the functional modes mgmt_clk and core_clk are asynchronous. The register request and acknowledge cross through
+# two-flip-flop synchronizers and the data beside them is held while they are up, so only the wire delay is bounded.
+# In the scan modes one tester clock pulses both, so they are timed as one clock. The flow keeps the functional
+# bound and checks hold from the common edge of the scan modes, where mgmt_clk's shorter tree launches the crossing
+# data well ahead of core_clk's capture.
+switch $mode {
+    func - bist {
+        set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+        set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+        set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+        set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+    }
+    flow {
+        set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+        set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+        set_min_delay 0 -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+        set_min_delay 0 -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+    }
+}

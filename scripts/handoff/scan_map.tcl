@@ -188,7 +188,7 @@ if {$level eq "cce_engine"} {
     set map [open $::env(HANDOFF_SCAN_MAP) w]
     puts $map "# written by scripts/handoff/scan_map.tcl from the final databases and scan maps of cce_top and cce_engine"
     puts $map "# test_mode is held at 1 for the whole test, so core_rst_n and mgmt_rst_n reach the registers directly and are held high."
-    puts $map "# Shift with scan_en at 1 and capture with scan_en at 0, core_clk and mgmt_clk at 5 ns in both. scan_en changes at least one period before the next rising edge."
+    puts $map "# Shift with scan_en at 1 and capture with scan_en at 0, core_clk and mgmt_clk at 5 ns in both, pulsed together as one tester clock and timed so. scan_en changes at least one period before the next rising edge."
     puts $map "# scan_in changes within 1 ns after a rising edge, and scan_out is strobed in the last 1 ns before the next one."
     puts $map "# A full load takes $longest shift edges. A bit reaches scan_out 'length' edges after it entered, inverted where 'inverts' is yes."
     puts $map [join {chain scan_in scan_out clock length inverts first last through} "\t"]
