@@ -107,9 +107,12 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(ECO_SCRIPTS)
 $(BUILD)/cce_engine/eco.odb: $(FLOW_DIR)/cce_engine_settings.tcl
 
 # hold misses left on the ECO's own extraction are repaired with buffers, and only their nets routed again
-$(BUILD)/%/hold_eco.odb: $(BUILD)/%/eco.odb $(addprefix $(FLOW_DIR)/,eco_swapped.tcl apply_swaps.tcl hold_eco.tcl hold_repair.tcl hold_swap.tcl via_rules.tcl)
+$(BUILD)/%/hold_eco.odb: $(BUILD)/%/eco.odb $(addprefix $(FLOW_DIR)/,eco_swapped.tcl apply_swaps.tcl hold_eco.tcl hold_repair.tcl hold_swap.tcl setup_swap.tcl via_rules.tcl)
 	$(call STAGE,$*,eco_swapped)
 	$(call STAGE,$*,hold_eco)
+
+# the top's own settings for the hold stage
+$(BUILD)/cce_top/hold_eco.odb: $(FLOW_DIR)/cce_top_hold_eco.tcl
 
 $(BUILD)/%/final.odb: $(BUILD)/%/hold_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/apply_swaps.tcl
 	$(call STAGE,$*,final)

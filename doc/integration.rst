@@ -96,7 +96,7 @@ Both levels are within their shares, so the drop from bump to cell is at most 2.
 Clocks
 ------
 
-core_clk runs at 1.111 ns in the functional and BIST modes and at 5 ns in the scan modes. mgmt_clk runs at 4 ns, and at 5 ns in the scan modes. The two are asynchronous, and every path between them is bounded by a set_max_delay of 1 ns without clock latency and has no hold check. Each clock port feeds a tree inside the block, whose mean insertion delay to the registers is given below as the sessions that resolve the constraints measure it. Signoff's extraction adds the vias' resistance and reads up to 7 ps more at the fast corner. Every port budget counts from that mean arrival, so a chip register that launches or captures at a port must see its clock that much later than the block's clock pin.
+core_clk runs at 1.111 ns in the functional and BIST modes and at 5 ns in the scan modes. mgmt_clk runs at 4 ns, and at 5 ns in the scan modes. In the functional and BIST modes the two are asynchronous, and every path between them is bounded by a set_max_delay of 1 ns without clock latency and has no hold check. In the scan modes one tester clock pulses both, and the paths between them are timed as within one clock, hold included, so the crossing registers on core_clk carry hold buffers for mgmt_clk's shorter tree. Each clock port feeds a tree inside the block, whose mean insertion delay to the registers is given below as the sessions that resolve the constraints measure it. Signoff's extraction adds the vias' resistance and reads up to 7 ps more at the fast corner. Every port budget counts from that mean arrival, so a chip register that launches or captures at a port must see its clock that much later than the block's clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ These are timed through the engine's Liberty views in the top's final database w
 Resets
 ------
 
-core_rst_n and mgmt_rst_n are active low and may assert and release at any time. Each is synchronized in its own clock domain by three stages, and every register resets synchronously, because the kit's scan flip-flops have no asynchronous reset. A reset must therefore be held for at least two periods of its clock while the clock runs. The logic of a domain enters reset three edges after its reset input asserts and leaves it three edges after it releases. The interface document states what each reset does alone and what the ports show around it.
+core_rst_n and mgmt_rst_n are active low and may assert and release at any time. Each is synchronized in its own clock domain by three stages, and every register resets synchronously, because the kit's scan flip-flops have no asynchronous reset. A reset must therefore be held for at least two periods of its clock while the clock runs. The logic of a domain enters reset three edges after its reset input asserts and leaves it three edges after it releases. The core-clock half of the register crossing enters reset with mgmt_rst_n, three core_clk edges after it asserts, and leaves it three core_clk edges after the management logic has left reset, so that it never takes a request that the reset aborted. The interface document states what each reset does alone and what the ports show around it.
 
 Modes
 -----
@@ -184,13 +184,13 @@ The mode is set by test_mode and scan_en, which go unregistered to the flip-flop
      - 5 ns
      - 1
      - 1
-     - core_rst_n and mgmt_rst_n high, scan_in driven within 1 ns after each rising edge
+     - both clocks pulsed together from one tester clock, core_rst_n and mgmt_rst_n high, scan_in driven within 1 ns after each rising edge
    * - capture
      - 5 ns
      - 5 ns
      - 1
      - 0
-     - core_rst_n and mgmt_rst_n high unless the pattern resets
+     - both clocks pulsed together from one tester clock, core_rst_n and mgmt_rst_n high unless the pattern resets
 
 In test_mode the reset synchronizers are bypassed, so the reset pins reach the registers directly.
 

@@ -10,6 +10,10 @@ set ::clock_tree_built 1
 set input $::env(BUILD)/$::env(DESIGN)/eco_swapped.odb
 source flow/setup.tcl
 source flow/${design}_settings.tcl
+# a level's own settings for this stage, where it has them
+if {[file exists flow/${design}_hold_eco.tcl]} {
+    source flow/${design}_hold_eco.tcl
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 set block [ord::get_db_block]
@@ -43,6 +47,9 @@ if {[sta::worst_slack -min -scene fast] >= $trigger} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     set pins_before {}
+    if {[info exists hold_eco_layer_adjustment]} {
+        set_global_routing_layer_adjustment $signal_layers $hold_eco_layer_adjustment
+    }
     global_route -start_incremental
     repair_hold $margin 2
     set changed {}
@@ -100,6 +107,9 @@ if {[sta::worst_slack -min -scene fast] >= $trigger} {
     read_extraction hold_eco
     report_stage "hold eco routed"
     source flow/hold_swap.tcl
+}
+if {[info exists hold_eco_setup_swap] && $hold_eco_setup_swap} {
+    source flow/setup_swap.tcl
 }
 set swaps [open $build/hold_eco_swaps.txt w]
 foreach swap $::eco_swaps {
