@@ -47,9 +47,6 @@ if {[sta::worst_slack -min -scene fast] >= $trigger} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     set pins_before {}
-    if {[info exists hold_eco_layer_adjustment]} {
-        set_global_routing_layer_adjustment $signal_layers $hold_eco_layer_adjustment
-    }
     global_route -start_incremental
     repair_hold $margin 2
     set changed {}
@@ -91,7 +88,9 @@ if {[sta::worst_slack -min -scene fast] >= $trigger} {
         }
     }
     puts "hold eco: [dict size $nets] nets routed again"
-    global_route -end_incremental -congestion_report_file $build/hold_eco_congestion.rpt
+    # the routed wires already fill some tiles past the global router's capacity, which the detailed router packs
+    # more densely (top run t14 stopped here on GRT-0116 with 182 buffers), so the overflow is left to it
+    global_route -end_incremental -congestion_report_file $build/hold_eco_congestion.rpt -allow_congestion
     global_connect
     # the supply via arrays stay as the ECO trimmed them beside the cells' own V1 (flow/via_supply.tcl): the
     # cells that this stage adds are buffers
