@@ -3,8 +3,7 @@ module cce_reset_sync (
   input  logic reset_n_in,
   input  logic test_mode,
   output logic reset_early,
-  output logic reset,
-  output logic reset_span
+  output logic reset
 );
 
   // the stages have no asynchronous reset, because the kit's scan flip-flops
@@ -20,17 +19,8 @@ module cce_reset_sync (
     stage_three <= stage_two;
   end
 
-  // high from the second edge after reset_n_in falls until one edge after the
-  // logic leaves reset, so that with the pin it covers the whole reset
-  logic span;
-
-  always_ff @(posedge clock) begin
-    span <= stage_one || stage_two || stage_three;
-  end
-
   // scan bypass so that capture controls reset from the pin
   assign reset_early = test_mode ? !reset_n_in : stage_two;
   assign reset = test_mode ? !reset_n_in : stage_three;
-  assign reset_span = test_mode ? !reset_n_in : span;
 
 endmodule

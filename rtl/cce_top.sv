@@ -41,7 +41,6 @@ module cce_top (
   logic core_reset_early;
   logic mgmt_reset;
   logic mgmt_reset_early;
-  logic mgmt_reset_span;
   logic mgmt_reset_core;
 
   cce_reset_sync u_core_reset (
@@ -49,8 +48,7 @@ module cce_top (
     .reset_n_in(core_rst_n),
     .test_mode(test_mode),
     .reset_early(core_reset_early),
-    .reset(core_reset),
-    .reset_span()
+    .reset(core_reset)
   );
 
   cce_reset_sync u_mgmt_reset (
@@ -58,20 +56,19 @@ module cce_top (
     .reset_n_in(mgmt_rst_n),
     .test_mode(test_mode),
     .reset_early(mgmt_reset_early),
-    .reset(mgmt_reset),
-    .reset_span(mgmt_reset_span)
+    .reset(mgmt_reset)
   );
 
   // the core side of the register crossing enters reset with mgmt_rst_n and
-  // stays there until the management side has left it, which withdraws an
-  // aborted request first. Released any earlier, it would take that request as new.
+  // stays there until the management side has withdrawn an aborted request.
+  // The early reset rises before the pin of a two-cycle reset releases and
+  // falls no earlier than the edge that clears the request.
   cce_reset_sync u_mgmt_reset_core (
     .clock(core_clk),
-    .reset_n_in(mgmt_rst_n && !mgmt_reset_span),
+    .reset_n_in(mgmt_rst_n && !mgmt_reset_early),
     .test_mode(test_mode),
     .reset_early(),
-    .reset(mgmt_reset_core),
-    .reset_span()
+    .reset(mgmt_reset_core)
   );
 
   // south ports

@@ -36,7 +36,6 @@ module regs_tb;
   logic core_reset_early;
   logic mgmt_reset;
   logic mgmt_reset_early;
-  logic mgmt_reset_span;
   logic mgmt_reset_core;
 
   cce_reset_sync u_core_reset (
@@ -44,8 +43,7 @@ module regs_tb;
     .reset_n_in(core_rst_n),
     .test_mode(1'b0),
     .reset_early(core_reset_early),
-    .reset(core_reset),
-    .reset_span()
+    .reset(core_reset)
   );
 
   cce_reset_sync u_mgmt_reset (
@@ -53,17 +51,15 @@ module regs_tb;
     .reset_n_in(mgmt_rst_n),
     .test_mode(1'b0),
     .reset_early(mgmt_reset_early),
-    .reset(mgmt_reset),
-    .reset_span(mgmt_reset_span)
+    .reset(mgmt_reset)
   );
 
   cce_reset_sync u_mgmt_reset_core (
     .clock(core_clk),
-    .reset_n_in(mgmt_rst_n && !mgmt_reset_span),
+    .reset_n_in(mgmt_rst_n && !mgmt_reset_early),
     .test_mode(1'b0),
     .reset_early(),
-    .reset(mgmt_reset_core),
-    .reset_span()
+    .reset(mgmt_reset_core)
   );
 
   // core registers: a counter that moves, and fixed values
