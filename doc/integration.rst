@@ -151,7 +151,7 @@ These are timed through the engine's Liberty views in the top's final database w
 Resets
 ------
 
-core_rst_n and mgmt_rst_n are active low and may assert and release at any time. Each is synchronized in its own clock domain by three stages, and every register resets synchronously, because the kit's scan flip-flops have no asynchronous reset. A reset must therefore be held for at least two periods of its clock while the clock runs. The logic of a domain enters reset three edges after its reset input asserts and leaves it three edges after it releases. The core-clock half of the register crossing enters reset with mgmt_rst_n, three core_clk edges after it asserts, and leaves it three core_clk edges after the management logic has left reset, so that it never takes a request that the reset aborted. The interface document states what each reset does alone and what the ports show around it.
+core_rst_n and mgmt_rst_n are active low and may assert and release at any time. Each is synchronized in its own clock domain by three stages, and every register resets synchronously, because the kit's scan flip-flops have no asynchronous reset. A reset must therefore be held for at least two periods of its clock while the clock runs. The logic of a domain enters reset three edges after its reset input asserts and leaves it three edges after it releases. The core-clock half of the register crossing enters reset with mgmt_rst_n, three core_clk edges after it asserts, and leaves it three core_clk edges after the management domain's early reset (its synchronizer's second stage) releases, which is no earlier than the edge at which the management side withdraws an aborted request, so it never takes a request that the reset aborted. The interface document states what each reset does alone and what the ports show around it.
 
 Modes
 -----

@@ -1,3 +1,10 @@
+Changes after release 1.1 (not signed off)
+==========================================
+
+The register port answers only a request that is still up, and after a management reset it starts a crossing only once its acknowledge synchronizer has refilled. The core half of the register crossing stays in reset from mgmt_rst_n until the management synchronizer's second stage has fallen, which is after the management side has withdrawn an aborted request. A two-cycle management reset therefore neither hands the next access the answer of the aborted one nor carries out an aborted CONTROL write after the reset (interface, Accesses during a reset). In shift and capture the two clocks are timed as the one tester clock that pulses them, so hold is checked across the crossing, and the hand-off constraints of those modes carry no crossing exception.
+
+These changes are not signed off. Top run t14, which laid out an earlier form of the core half's reset, met timing in every mode (capture hold across the crossing +6.7 ps at FF) and failed signoff's crossings and clocks checks. The RTL of b3f87eb has not been laid out (runs/register_reset.rst).
+
 Release 1.1 (signed off, not yet released)
 ==========================================
 

@@ -302,3 +302,19 @@ Slack is the worst at SS for setup and at FF for hold, in ns, over the four mode
      - 0
      - 0 (router); 0 (DRC deck)
      - 3,603 (cells, final)
+   * - :doc:`register_reset` (e9)
+     - engine final, make from an empty build folder at 1b34dad; whole signoff
+     - +0.0763
+     - 0
+     - +0.0056
+     - 0
+     - 0 (router); 0 (DRC deck)
+     - 4,671 (cells, final)
+   * - :doc:`register_reset` (t14)
+     - top final, register-port mend with the span register, scan modes timed as one clock; hold stage at 3c9cf42; whole signoff with --record (FAIL: crossings, clocks)
+     - +0.0055
+     - 0
+     - +0.0060
+     - 0
+     - 0 (router); 0 (DRC deck)
+     - 3,619 (cells, final)

@@ -4,7 +4,7 @@ magelang-cce is a copy engine with four compression engines, for ASAP7 at 900 MH
 
 ![Final top of release 1.1 (top run t13): four engine partitions beside the spine](runs/release_1_1/final_t13.png)
 
-**Release 1.0 is signed off at both levels; release 1.1 is signed off at both levels in whole runs but not yet released.** Release 1.0 (engine run e6, top run t10) ends SIGNOFF PASS at both levels, also under `signoff run --release` at commit b9f4542 (tagged v1.0 locally; runs/release.rst). Release 1.1 takes back the area that hold repair spends, with the RTL, constraints, uncertainty and derates unchanged: hold repair may use the delay cell HB2xp67, the hold margins of the tree stage and the ECO come down to 5 ps from the measured error of each stage's estimate, and the engine's scan chains are walked by the leaves of the built tree (runs/hold_recovery.rst). Engine run e8, built by make from an empty build folder at d5490fb, ends SIGNOFF PASS with every figure equal to e7's: 833 hold buffers against 2,449, cell area 4,671.2 um2 against the goal of 4,700, logic power 10.32 mW against 10.40. Top run t13, built in the same folder from its tree stage at 3eeca2f, ends SIGNOFF PASS in its whole run with its views renewed: 2,921 hold buffers against 7,898, cell area 3,603.3 um2 against the goal of 3,650, logic power 5.11 mW against 5.36, setup +3.3 ps and hold +3.0 ps. The top keeps its chains as stitched at placement, since its walk by leaf did not close setup in three forms (top runs t11 and t12a to t12c), so 1,859 of its hold buffers stand on shift paths against the target of 725. Release 1.1 is not released: no make from an empty build folder at one commit has yet built both levels through (the engine was built at d5490fb and the top's later stages at 3eeca2f), so there is no v1.1 tag. signoff/pending lists that, the top's shift-path target, the top's clock slew (above 1.0's, cause not traced) and review row R3-5, each with its figure and cause. The release note is doc/release_notes.rst.
+**Release 1.0 is signed off at both levels. The design at this commit is not signed off: its top has not been laid out since its last RTL change, and the last top layout failed sign-off on two checks.** Release 1.0 (engine run e6, top run t10) ends SIGNOFF PASS at both levels, also under `signoff run --release` at commit b9f4542 (tagged v1.0 locally; runs/release.rst). Release 1.1 takes back the area that hold repair spends (runs/hold_recovery.rst); its engine run e8 and top run t13 ended SIGNOFF PASS in whole runs, and it was not released. Since then the register port answers only a request that is still up and its core half stays in reset until the management side has withdrawn an aborted request, so that a two-cycle management reset neither hands an access another's answer nor carries out an aborted CONTROL write after it, and the scan modes time core_clk and mgmt_clk as the one tester clock that pulses them (runs/register_reset.rst). Engine run e9, built by make from an empty build folder at 1b34dad, ends SIGNOFF PASS with every figure and view equal to e8's. Top run t14 laid out the first form of the mend (7a4021c, hold stage at 3c9cf42) and ends SIGNOFF FAIL on two checks: crossings, since its span register read the first stage of the management reset synchronizer, and clocks, since one port register's clock arrives 56.9 ps after the mean at SS against the limit of 55.6. The RTL at b3f87eb replaces the span register by that synchronizer's second stage and passes the register unit bench and signoff's design, bench, coverage and mutant checks, but no layout of it has finished, so the hand-off views are t14's. Capture hold between the two clocks met in t14 (+6.7 ps at the request synchronizer at FF). signoff/pending lists the release build, the top's shift-path hold buffers, the top's clock slew and review row R3-5. The release note is doc/release_notes.rst.
 
 RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -21,16 +21,18 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | met | whole runs of t10 and t13 | f96433f, b1081a3 |
 | mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | whole runs of e6, e7 and e8 | f96433f, 6564bb3, 3eeca2f |
 | engine cells at synthesis | about 24,000 estimated (WAYS 2 to 4); plan corrected to 31,452 at WAYS 2 (specification, Size) | 31,452 (33,019 placed in e8, 34,466 in e6, with tree, hold, split and port buffers) | over the estimate, as the corrected plan | whole runs of e6 and e8 | f96433f, 3eeca2f |
-| top cells at synthesis | about 16,000 estimated; plan corrected to 16,937 | 16,937 (22,562 placed in t13, 27,204 in t10) | over the estimate, as the corrected plan | whole runs of t10 and t13 | f96433f, b1081a3 |
+| top cells at synthesis | about 16,000 estimated (limit 1.5 times that); plan corrected to 16,937 | 16,577 in t14 (22,548 placed); 16,937 in t13 (22,562 placed) and t10 (27,204) | within the limit, over the estimate | whole runs of t14 and t13 | 6f2c37c, b1081a3 |
 | engine timing, extracted, every mode | met at SS and FF | setup +76.3 ps, hold +5.6 ps at FF (+11.4 ps at TT); e6 +28.3 and +3.7 | met | whole runs of e7 and e8 | 6564bb3, 3eeca2f |
 | hold buffers, engine (make hold-buffers) | at most 1,224 (half of 1.0's 2,449) | 833: 81 on scan shift, 0 on macro inputs, 752 other (822 HB2xp67, 11 BUFx2) | met | e7 and e8 final databases | d73ef65, d5490fb |
-| hold buffers, top | at most 3,949, and on scan shift at most 15% of the 4,833 scan flip-flops (725) | 2,921: 1,859 on scan shift, 0 on macro inputs, 1,062 other (t10: 7,898, 5,667 on shift) | total met; shift open after three attempts (signoff/pending, top_shift_hold_buffers) | t13 final database | 3eeca2f |
+| hold buffers, top | at most 3,949, and on scan shift at most 15% of the 4,833 scan flip-flops (725) | t14: 3,242, 2,400 on scan shift, 0 on macro inputs, 842 other; t13: 2,921 and 1,859 (t10: 7,898, 5,667 on shift) | total met; shift open after three attempts (signoff/pending, top_shift_hold_buffers) | t14 and t13 final databases | 6f2c37c, 3eeca2f |
 | cell area, engine (goal) | at most 4,700 um2 | 4,671.2 um2 (4,772.2 in e6) | met | whole runs of e7 and e8 | 6564bb3, 3eeca2f |
-| cell area, top (goal) | at most 3,650 um2 | 3,603.3 um2 (3,916.7 in t10) | met | whole run of t13 | b1081a3 |
-| logic power, engine and top (goals) | at most 10.40 mW and 5.36 mW | engine 10.32 mW (e8, as e7); top 5.11 mW (t13; t10 5.35) | met | whole runs of e8 and t13 | 3eeca2f, b1081a3 |
+| cell area, top (goal) | at most 3,650 um2 | 3,619.4 um2 in t14, 3,603.3 in t13 (3,916.7 in t10) | met | whole runs of t14 and t13 | 6f2c37c, b1081a3 |
+| logic power, engine and top (goals) | at most 10.40 mW and 5.36 mW | engine 10.32 mW (e9, as e8); top 5.14 mW (t14; t13 5.11, t10 5.35) | met | whole runs of e9 and t14 | 1b34dad, 6f2c37c |
 | handed-off constraints read back | every slack within 2 ps of signoff's | within 1.53 ps at both levels in every mode (e8, t13; e6 and t10 within 1.10 ps); fails on its shortened-clock case | met | `make check-sdc-readback` in `make own-checks` | b1081a3 |
-| top timing, extracted, every mode | met at SS and FF | setup +3.3 ps, hold +3.0 ps at FF (+7.3 ps at TT); t10 +26.2 and +6.1 | met, setup margin smaller than 1.0's (runs/hold_recovery.rst, top run t13) | whole run of t13 | b1081a3 |
-| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | engine: port skew 43.5 ps, clock slew 24.9 ps (e8); top: port skew 35.1 ps, clock slew 29.5 ps (t13; t10 27.5 ps, cause not traced) | met; the top's clock slew above 1.0's with its cause not traced (signoff/pending, top_clock_slew) | whole runs of e8 and t13 | 3eeca2f, b1081a3 |
+| top timing, extracted, every mode | met at SS and FF | t14: setup +5.5 ps, hold +6.0 ps at FF, capture hold between core_clk and mgmt_clk +6.7 ps; t13: +3.3 and +3.0 | met in t14, whose RTL is one change behind this commit | whole runs of t14 and t13 | 6f2c37c, b1081a3 |
+| register port under a two-cycle management reset | the next access answered with its own register, an aborted CONTROL write carried out at most once and never after the reset reached the core half | 0 of 560 and 0 of 140 cases failed in each of the five runs of the register unit bench (146 and 55 at 1b34dad) | met on the RTL | tests/unit/top/run.sh in make ci | b3f87eb |
+| clock-domain crossings, top | every crossing with its listed scheme | t14: the reset scheme fails, since the span register read the management synchronizer's first stage; b3f87eb takes the second stage instead | open until the top of b3f87eb is laid out | whole run of t14 | 6f2c37c |
+| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | engine: port skew 43.5 ps, clock slew 24.9 ps (e9, as e8); top t14: port skew 56.9 ps at SS (table_write_address[3]'s register, 520.5 ps against the mean of 463.7), clock slew 38.4 ps; t13: 35.1 and 29.5 ps | engine met; top port skew missed in t14, cause above its leaf not traced; t14's clock slew above 1.0's (signoff/pending, top_clock_slew) | whole runs of e9 and t14 | 1b34dad, 6f2c37c |
 | flat timing, both levels, every mode | met at SS and FF | setup +1.8 ps at SS, hold +3.0 ps at FF, in every mode (e8 with t13) | met | `make flat-timing` in `make own-checks` | b1081a3 |
 | engine views against flat timing | within 3 ps at every engine port | within 1.65 ps at SS and 1.51 ps at FF at all 1,288 engine ports of the four placements (e8 in t13) | met | `make flat-timing` in `make own-checks` | b1081a3 |
 | scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass (37 macros within 3,554 core cycles) on e8 and t13 | met | `make scan-sim reset-sim bist-sim` in `make own-checks` | b1081a3 |
@@ -51,10 +53,10 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | electrical, both levels | slew and capacitance limits | met at every corner and mode | met | whole runs of e8 and t13 | 3eeca2f, b1081a3 |
 | same-word rule (design review, R3-5) | | drops 3.9% of the workload's candidates, 3.0% of its compressed size (reference model) | open, a functional change after the release (signoff/pending, review_r3_5) | reference model on the workload (design review, R3-5) | 21e628a |
 | ingress and egress latency | 5 and 6 cycles | 5 and 5, RTL assertions in every bench run | within | `signoff run signoff/cce_top.toml --only design,bench` | b68ca17 |
-| release 1.1 built and released | one make from an empty build folder at one commit through both levels, `signoff run --release` at both levels, tag v1.1 | engine e8 from empty at d5490fb; top t13 in the same folder from its tree stage at 3eeca2f; no `--release` run, no tag | open (signoff/pending, release_rebuild) | e8, t13 | d5490fb, 3eeca2f |
+| release 1.1 built and released | one make from an empty build folder at one commit through both levels, `signoff run --release` at both levels, tag v1.1 | engine e9 from empty at 1b34dad; top t14 in the same folder at 7a4021c and 3c9cf42, failing two checks; the top of b3f87eb not laid out; no `--release` run, no tag | open (signoff/pending, release_rebuild) | e9, t14 | 1b34dad, 6f2c37c |
 
 
-The commit is the one at which the figure's run ran. Engine run e8 ran every stage by make from an empty build folder at d5490fb, and its whole sign-off again, with the same figures, in the make at 3eeca2f; its figures equal e7's (every stage at d73ef65, whole sign-off at 6564bb3). Top run t13 ran synthesis to placement in that make at d5490fb and its tree stage to the hand-off text at 3eeca2f; its first whole sign-off failed only the rebuilt check, and the whole run with `--record` after its views were renewed ran at b1081a3; the own checks ran on the first run's extraction at b1081a3. Rows that still name e6 or t10 were not measured again in 1.1. Engine run e6 ran synthesis to detailed routing at ad4e84d and its later stages at 752c177; top run t10 ran synthesis at ad4e84d, its floorplan and grid at 6f67067, scan insertion to detailed routing at 0ef840f and its ECO and later stages at 9ff7cf1; the scripts of each stage are the same at f96433f, where `make signoff` found every result up to date and ran both whole sign-off runs and the own checks in 42 minutes (runs/release.rst). The first whole runs of 1.0, with `--record`, ran at 0ef840f (e6) and b0f8a07 (t10).
+The commit is the one at which the figure's run ran. Engine run e9 ran every stage by make from an empty build folder at 1b34dad, with its whole sign-off. Top run t14 ran in the same folder by make, synthesis to the ECO with the sources of 7a4021c and its hold stage and later stages at 3c9cf42, and its whole sign-off with `--record` at 6f2c37c after its views were renewed. Engine run e8 ran every stage by make from an empty build folder at d5490fb, and its whole sign-off again, with the same figures, in the make at 3eeca2f; its figures equal e7's (every stage at d73ef65, whole sign-off at 6564bb3). Top run t13 ran synthesis to placement in that make at d5490fb and its tree stage to the hand-off text at 3eeca2f; its first whole sign-off failed only the rebuilt check, and the whole run with `--record` after its views were renewed ran at b1081a3; the own checks ran on the first run's extraction at b1081a3. Rows that still name e6 or t10 were not measured again in 1.1. Engine run e6 ran synthesis to detailed routing at ad4e84d and its later stages at 752c177; top run t10 ran synthesis at ad4e84d, its floorplan and grid at 6f67067, scan insertion to detailed routing at 0ef840f and its ECO and later stages at 9ff7cf1; the scripts of each stage are the same at f96433f, where `make signoff` found every result up to date and ran both whole sign-off runs and the own checks in 42 minutes (runs/release.rst). The first whole runs of 1.0, with `--record`, ran at 0ef840f (e6) and b0f8a07 (t10).
 
 The hand-off set that `make` builds in build/handoff also holds files that are not committed: the GDS of the top with its engines merged (90.1 MB) and of the engine (52.3 MB), the final netlists (4.9 MB and 6.5 MB) and their parasitics at each corner (46.6 MB and 70.6 MB a file).
 
