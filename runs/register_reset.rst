@@ -77,8 +77,12 @@ The crossings failure is the span register's, which b3f87eb removes. The port-sk
      - result
    * - check-physical, scan-sim, reset-sim, bist-sim, check-bist-mux
      - pass (runs/register_reset/own_checks_t14.txt)
-   * - flat-timing, check-sdc-readback, check-sdc-readback-case, check-pin-order
-     - see runs/register_reset/own_checks_t14.txt
+   * - flat-timing
+     - pass: setup +3.8 ps at SS and hold +5.6 ps at FF in every mode, capture included; engine views within 1.79 ps of flat at all 1,288 engine ports
+   * - check-sdc-readback
+     - fails: the top's hand-off constraints read setup at SS 3.8 ps apart from signoff in func and bist (9.29 ps against 5.50) and output setup 3.8 ps apart in every mode, against the limit of 2 ps. The engine's and every hold figure agree. The cause was not traced
+   * - check-sdc-readback-case, check-pin-order
+     - pass
    * - bist-faults, scan-capture
      - not run on t14
 
