@@ -32,7 +32,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | top timing, extracted, every mode | met at SS and FF | t14: setup +5.5 ps, hold +6.0 ps at FF, capture hold between core_clk and mgmt_clk +6.7 ps; t13: +3.3 and +3.0 | met in t14, whose RTL is one change behind this commit | whole runs of t14 and t13 | 6f2c37c, b1081a3 |
 | register port under a two-cycle management reset | the next access answered with its own register, an aborted CONTROL write carried out at most once and never after the reset reached the core half | 0 of 560 and 0 of 140 cases failed in each of the five runs of the register unit bench (146 and 55 at 1b34dad) | met on the RTL | tests/unit/top/run.sh in make ci | b3f87eb |
 | clock-domain crossings, top | every crossing with its listed scheme | t14: the reset scheme fails, since the span register read the management synchronizer's first stage; b3f87eb takes the second stage instead | open until the top of b3f87eb is laid out | whole run of t14 | 6f2c37c |
-| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | engine: port skew 43.5 ps, clock slew 24.9 ps (e9, as e8); top t14: port skew 56.9 ps at SS (table_write_address[3]'s register, 520.5 ps against the mean of 463.7), clock slew 38.4 ps; t13: 35.1 and 29.5 ps | engine met; top port skew missed in t14, cause above its leaf not traced; t14's clock slew above 1.0's (signoff/pending, top_clock_slew) | whole runs of e9 and t14 | 1b34dad, 6f2c37c |
+| clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | engine: port skew 43.5 ps, clock slew 24.9 ps (e9, as e8); top t14: port skew 56.9 ps at SS (table_write_address[3]'s register, 520.5 ps against the mean of 463.7), clock slew 38.4 ps; t13: 35.1 and 29.5 ps | engine met; top port skew missed in t14, since one level-two tree buffer drives 17 leaves and the offset table's clock buffer over 116 um of spine (runs/register_reset.rst); t14's clock slew above 1.0's (signoff/pending, top_clock_slew) | whole runs of e9 and t14 | 1b34dad, 6f2c37c |
 | flat timing, both levels, every mode | met at SS and FF | setup +3.8 ps at SS, hold +5.6 ps at FF, in every mode (e9 with t14; e8 with t13: +1.8 and +3.0) | met | `make flat-timing` | 6f2c37c |
 | engine views against flat timing | within 3 ps at every engine port | within 1.79 ps at SS and 1.31 ps at FF at all 1,288 engine ports of the four placements (e9 in t14) | met | `make flat-timing` | 6f2c37c |
 | scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass (37 macros within 3,554 core cycles) on e8 and t13 | met | `make scan-sim reset-sim bist-sim` in `make own-checks` | b1081a3 |
