@@ -68,7 +68,7 @@ The hold stage stopped twice on GRT-0116 in its incremental global route of 182 
      - 1.31%, 340.1 mW, 27/30 and 17/20
      - 1.31%, 340.1 mW, 27/30 and 17/20
 
-The crossings failure is the span register's, which b3f87eb removes. The port-skew miss is one register of 618: table_write_address[3] sits on leaf clknet_leaf_20_core_clk_regs with eleven other registers beside the offset table, and its clock arrives at 520.5 ps against the mean of 463.7. The tree's level-two buffer clkbuf_2_2__f_core_clk_regs, at y = 214.7 um in the spine, drives 17 leaf buffers from y = 217 to 272 um and the offset table's clock buffer at y = 331 um on one net of 40 fF, so the leaves farthest north see its slowest wire: leaf 20's buffer (x = 86.4, y = 272.4 um) reads 83.6 ps from the level-two output to its own at SS, early, of which the cell itself, at 6.6 fF of load, is a small part (a probe session on t14's final database with the flow's extraction). Top run t15, with b3f87eb's RTL, was started in a build folder of its own from synthesis and had not finished when this record was written.
+The crossings failure is the span register's, which b3f87eb removes. The port-skew miss is one register of 618: table_write_address[3] sits on leaf clknet_leaf_20_core_clk_regs with eleven other registers beside the offset table, and its clock arrives at 520.5 ps against the mean of 463.7. The tree's level-two buffer clkbuf_2_2__f_core_clk_regs, at y = 214.7 um in the spine, drives 17 leaf buffers from y = 217 to 272 um and the offset table's clock buffer at y = 331 um on one net of 40 fF, so the leaves farthest north see its slowest wire: leaf 20's buffer (x = 86.4, y = 272.4 um) reads 83.6 ps from the level-two output to its own at SS, early, wire from the level-two buffer included, for 6.6 fF of its own load (a probe session on t14's final database with the flow's extraction). Top run t15, with b3f87eb's RTL, was started in a build folder of its own from synthesis and had not finished when this record was written.
 
 .. list-table:: make own-checks parts run on t14
    :header-rows: 1
