@@ -80,7 +80,7 @@ The crossings failure is the span register's, which b3f87eb removes. The port-sk
    * - flat-timing
      - pass: setup +3.8 ps at SS and hold +5.6 ps at FF in every mode, capture included; engine views within 1.79 ps of flat at all 1,288 engine ports
    * - check-sdc-readback
-     - fails: the top's hand-off constraints read setup at SS 3.8 ps apart from signoff in func and bist (9.29 ps against 5.50) and output setup 3.8 ps apart in every mode, against the limit of 2 ps. The engine's and every hold figure agree. The cause was not traced
+     - fails: the top's hand-off constraints read setup at SS 3.8 ps apart from signoff in func and bist (9.29 ps against 5.50) and output setup 3.8 ps apart in every mode, against the limit of 2 ps. The engine's and every hold figure agree. The hand-off constraints name one reference register for both corners, where signoff takes the one nearest the mean at each, and a reference register whose clock arrives 3.8 ps from signoff's at SS would give exactly this pattern (setup up and output setup down by the same amount); that was not confirmed
    * - check-sdc-readback-case, check-pin-order
      - pass
    * - bist-faults, scan-capture

@@ -28,7 +28,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | cell area, engine (goal) | at most 4,700 um2 | 4,671.2 um2 (4,772.2 in e6) | met | whole runs of e7 and e8 | 6564bb3, 3eeca2f |
 | cell area, top (goal) | at most 3,650 um2 | 3,619.4 um2 in t14, 3,603.3 in t13 (3,916.7 in t10) | met | whole runs of t14 and t13 | 6f2c37c, b1081a3 |
 | logic power, engine and top (goals) | at most 10.40 mW and 5.36 mW | engine 10.32 mW (e9, as e8); top 5.14 mW (t14; t13 5.11, t10 5.35) | met | whole runs of e9 and t14 | 1b34dad, 6f2c37c |
-| handed-off constraints read back | every slack within 2 ps of signoff's | t14: the top's setup at SS 3.8 ps apart in func and bist (9.29 against 5.50 ps) and its output setup 3.8 ps apart in every mode, every hold and every engine figure within; fails on its shortened-clock case as intended (e8 with t13: within 1.53 ps) | missed in t14, cause not traced | `make check-sdc-readback` | 6f2c37c |
+| handed-off constraints read back | every slack within 2 ps of signoff's | t14: the top's setup at SS 3.8 ps apart in func and bist (9.29 against 5.50 ps) and its output setup 3.8 ps apart in every mode, every hold and every engine figure within; fails on its shortened-clock case as intended (e8 with t13: within 1.53 ps) | missed in t14; the pattern fits a reference register 3.8 ps from signoff's at SS, not confirmed (runs/register_reset.rst) | `make check-sdc-readback` | 6f2c37c |
 | top timing, extracted, every mode | met at SS and FF | t14: setup +5.5 ps, hold +6.0 ps at FF, capture hold between core_clk and mgmt_clk +6.7 ps; t13: +3.3 and +3.0 | met in t14, whose RTL is one change behind this commit | whole runs of t14 and t13 | 6f2c37c, b1081a3 |
 | register port under a two-cycle management reset | the next access answered with its own register, an aborted CONTROL write carried out at most once and never after the reset reached the core half | 0 of 560 and 0 of 140 cases failed in each of the five runs of the register unit bench (146 and 55 at 1b34dad) | met on the RTL | tests/unit/top/run.sh in make ci | b3f87eb |
 | clock-domain crossings, top | every crossing with its listed scheme | t14: the reset scheme fails, since the span register read the management synchronizer's first stage; b3f87eb takes the second stage instead | open until the top of b3f87eb is laid out | whole run of t14 | 6f2c37c |
