@@ -32,7 +32,7 @@ Top run t14
 
 Engine run e9 was built by make from an empty build folder at 1b34dad (the engine's sources are unchanged since): SIGNOFF PASS with every figure equal to e8's, and its hand-off views equal to the committed ones (runs/register_reset/signoff_e9.txt). The top was synthesized with the span form (16,577 cells) and built by make in the same folder at the content of 7a4021c, its hold stage at 3c9cf42.
 
-The hold stage stopped twice on GRT-0116 in its incremental global route of 182 hold buffers, with the platform's layer adjustment and with the 0.25 of the other routes alike: the detailed-routed wires already fill some tiles past the global router's capacity. The stage now leaves that overflow to the detailed router, which ended with 0 violations; the engine's hold stage had routed without congestion, so it runs as before. The ECO's last reroute had left -2.7 ps of setup at u_collector.u_packer.partial_data[121], so the top's hold stage also swaps for setup on its last extraction (7 cells to SLVT), through the top's own settings file flow/cce_top_hold_eco.tcl. Each stage's timing line is in runs/register_reset/t14_stages.txt.
+The hold stage stopped twice on GRT-0116 in its incremental global route of 182 hold buffers, with the platform's layer adjustment and with the 0.25 of the other routes alike: the detailed-routed wires already fill some tiles past the global router's capacity. The stage now leaves that overflow to the detailed router, which ended with 0 violations; the engine's hold stage had routed without congestion, so it runs as before. The ECO's last reroute had left -2.7 ps of setup at u_collector.u_packer.partial_data[121], so the top's hold stage also swaps for setup on its last extraction (7 cells to SLVT), through the top's own settings file flow/cce_top_hold_eco.tcl. Each stage's timing line is in runs/register_reset/t14_stages.txt, and the hold stage's attempts and the port-skew probe in runs/register_reset/t14_hold_stage_and_skew.txt.
 
 .. list-table:: Top run t14 against t13, signoff's whole run
    :header-rows: 1
