@@ -173,7 +173,11 @@ proc insert_buffer {loads name x y} {
 # only leaves that reach their root through buffers alone qualify, so that the table lands behind no clock gate.
 # The table gets a buffer of its own beside its clock pins, fed from the input of its nearest leaf buffer. Beside
 # that leaf, the buffer clocked the table 137 ps after the registers' mean at SS, as it drove the 65 um to the
-# table with the table's 50 fF at the far end.
+# table with the table's 50 fF at the far end. Fed from that leaf buffer's input net itself, the table's buffer
+# put about 120 um of wire on the level-two buffer that drives the leaf: in top run t14 that net carried 17 leaves
+# and the table's buffer, 40 fF, and the leaf halfway along it clocked table_write_address[3] 56.9 ps after the
+# port registers' mean at SS (the limit is 55.6). The table's buffer is therefore fed by a buffer of its own, a
+# twin of that level-two buffer beside it, driven from the same net, so that the wire to the table loads no leaf.
 proc tree_root {net} {
     set driver [$net getFirstOutput]
     while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -218,7 +222,18 @@ set leaf_buffer [[$best getFirstOutput] getInst]
 foreach iterm $table_pins {
     $iterm connect [[$leaf_buffer findITerm A] getNet]
 }
-insert_buffer $table_pins clkbuf_offset_table [expr {[$pin_box xCenter] - 2000}] [$pin_box yCenter]
+set table_buffer [insert_buffer $table_pins clkbuf_offset_table [expr {[$pin_box xCenter] - 2000}] [$pin_box yCenter]]
+set level_two [[[$leaf_buffer findITerm A] getNet] getFirstOutput]
+if {$level_two eq "NULL" || ![string match BUF* [[[$level_two getInst] getMaster] getName]]} {
+    error "the leaf buffer [$leaf_buffer getName] nearest the offset table has no buffer above it"
+}
+set level_two [$level_two getInst]
+set table_input [$table_buffer findITerm A]
+$table_input disconnect
+$table_input connect [[$level_two findITerm A] getNet]
+lassign [$level_two getLocation] twin_x twin_y
+insert_buffer [list $table_input] clkbuf_offset_table_feed [expr {$twin_x + 2000}] $twin_y
+puts [format "offset table's buffer fed by a twin of %s" [$level_two getName]]
 puts [format "offset table fed from the input of %s, %.1f um away" [$leaf_buffer getName] \
     [expr {double($best_distance) / [$block getDefUnits]}]]
 

@@ -11,7 +11,9 @@ READBACK_CORNERS := slow fast
 READBACK_SPEF_NAME_slow := SS
 READBACK_SPEF_NAME_fast := FF
 READBACK_STA := sta -no_init -no_splash -threads 1 -exit
-# 2 ps: one reference register serves both corners, and its clock arrival lies within 1.4 ps of signoff's own (e6, t10)
+# 2 ps: one reference register serves both corners. The top's is chosen by its early and late arrivals against the
+# register that signoff takes at each corner, and lay within 1.17 ps of them on top run t14; the engine's, nearest
+# the mean at both corners, read within 1.97 ps of signoff on engine run e9.
 READBACK_LIMIT_PS ?= 2
 
 $(foreach level,cce_engine cce_top,$(eval READBACK_NETLIST_$(level) ?= $(BUILD)/$(level)/final.v))
