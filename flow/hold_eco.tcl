@@ -95,7 +95,42 @@ if {[sta::worst_slack -min -scene fast] >= $trigger} {
     # the supply via arrays stay as the ECO trimmed them beside the cells' own V1 (flow/via_supply.tcl): the
     # cells that this stage adds are buffers
     source flow/via_rules.tcl
-    detailed_route -output_drc $build/hold_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+    # the detailed router can stop at pin access on a routed cell (top run t15: DRT-1231 on the D pin of
+    # u_collector.u_buffer.storage[2][112] after 247 hold buffers). That cell's signal nets then lose their wires
+    # too, get guides of their own, and the router runs again, at most four times.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $build/hold_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} error]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+            error $error
+        }
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "hold eco: no instance $name for the pin without access, $pin"
+        }
+        global_route -start_incremental
+        set freed {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend freed [$net getName]
+        }
+        puts "hold eco: no access point at $pin, routing again with the wires of [join $freed {, }] taken out"
+        global_route -end_incremental -congestion_report_file $build/hold_eco_congestion.rpt -allow_congestion
+    }
     check_antennas -report_file $build/hold_eco_antennas.log
     write_db $build/hold_eco.odb
 
