@@ -1,9 +1,11 @@
-Changes after release 1.1 (not signed off)
-==========================================
+Changes after release 1.1 (signed off, not released)
+====================================================
 
 The register port answers only a request that is still up, and after a management reset it starts a crossing only once its acknowledge synchronizer has refilled. The core half of the register crossing stays in reset from mgmt_rst_n until the management synchronizer's second stage has fallen, which is after the management side has withdrawn an aborted request. A two-cycle management reset therefore neither hands the next access the answer of the aborted one nor carries out an aborted CONTROL write after the reset (interface, Accesses during a reset). In shift and capture the two clocks are timed as the one tester clock that pulses them, so hold is checked across the crossing, and the hand-off constraints of those modes carry no crossing exception.
 
-These changes are not signed off. Top run t14, which laid out an earlier form of the core half's reset, met timing in every mode (capture hold across the crossing +6.7 ps at FF) and failed signoff's crossings and clocks checks. The RTL of b3f87eb has not been laid out (runs/register_reset.rst).
+The top's clock tree feeds the offset table's clock buffer through a twin of the level-two buffer above its nearest leaf, so that the wire to the table loads no leaf. The hand-off constraints read the parasitics for each corner, and the top's name the budget reference register whose early and late arrivals lie nearest those of signoff's register at each corner (integration notes, Hand-off files). The hold stage routes again when its detailed route stops at pin access.
+
+Both levels end SIGNOFF PASS in whole runs: engine run e9 (built by make from an empty build folder at 1b34dad, and its whole sign-off again at e84f7e9) and top run t15 (whole sign-off at 2f91ac1): setup +3.1 ps at SS and hold +3.8 ps at FF at the top, capture hold across the crossing +7.0 ps at FF, port skew 43.8 ps, cell area 3,646.8 um2, logic power 5.21 mW. The own checks of make signoff pass on e9 with t15. These changes are not released: t15's stages ran in two build folders at three commits, and ``signoff run --release`` has not run (signoff/pending, release_rebuild). The record is runs/register_reset.rst.
 
 Release 1.1 (signed off, not yet released)
 ==========================================

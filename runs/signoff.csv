@@ -28,17 +28,17 @@ cce_top,bench_fill_bytes_per_cycle,15.574
 cce_top,bench_incompressible_bytes_per_cycle,5.198
 cce_top,bench_run_bytes_per_cycle,15.181
 cce_top,bench_sustained_bytes_per_cycle,15.347
-cce_top,cell_area_um2,3619.37
+cce_top,cell_area_um2,3646.84
 cce_top,core_area_um2,62656.9
 cce_top,die_area_um2,63222.5
 cce_top,excepted_endpoints,1696
 cce_top,exceptions,12
-cce_top,hold_slack_ns,0.005998
-cce_top,logic_power_mw,5.14224
+cce_top,hold_slack_ns,0.003762
+cce_top,logic_power_mw,5.21007
 cce_top,max_delays_ns,1
 cce_top,period_ns,1.111
-cce_top,power_mw,340.134
-cce_top,setup_slack_ns,0.005498
-cce_top,synth_cells,16577
-cce_top,timed_endpoints,43480
-cce_top,wire_length_um,247377
+cce_top,power_mw,340.202
+cce_top,setup_slack_ns,0.003057
+cce_top,synth_cells,17201
+cce_top,timed_endpoints,43472
+cce_top,wire_length_um,251525

@@ -318,3 +318,19 @@ Slack is the worst at SS for setup and at FF for hold, in ns, over the four mode
      - 0
      - 0 (router); 0 (DRC deck)
      - 3,619 (cells, final)
+   * - :doc:`register_reset` (t15)
+     - top final, register-port mend with the management synchronizer's second stage (b3f87eb), the offset table's own tree branch, the hold stage's pin-access retry; whole signoff with --record at 2f91ac1 (PASS)
+     - +0.0031
+     - 0
+     - +0.0038
+     - 0
+     - 0 (router, signoff's checker); 0 (DRC deck)
+     - 3,647 (cells, final)
+   * - :doc:`register_reset` (e9, again)
+     - engine final of e9, hand-off constraints written with both corners' parasitics; whole signoff with --record at e84f7e9 (PASS)
+     - +0.0763
+     - 0
+     - +0.0056
+     - 0
+     - 0 (router); 0 (DRC deck)
+     - 4,671 (cells, final)
