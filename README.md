@@ -68,7 +68,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests and the check that the bench cases are current, the file-list lint, the unit benches (compress, engine and decoder, top collector and registers, memories, BIST, synchronizers and clock gate), the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the flow of cce_engine through placement with its constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on both levels. It closes with a count of passed and failed steps, and took 11 minutes on 15 cores from a clean clone of 41cf051 with an empty HOME.
+It runs the reference model's tests and the check that the bench cases are current, the file-list lint, the unit benches (compress, engine and decoder, top collector and registers, memories, BIST, synchronizers and clock gate), the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the flow of cce_engine through placement with its constraint checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on both levels. It closes with a count of passed and failed steps, and took 19 minutes on 15 cores from a clean clone of d07ba9b with an empty HOME.
 
 Other targets:
 
