@@ -96,9 +96,9 @@ Top run t15 lays out b3f87eb's RTL. Synthesis, floorplan, grid, scan insertion a
 
 - Tree (2e56cf6): the offset table's clock buffer is fed by a twin of the level-two buffer above the nearest leaf, placed beside it and driven from the same net, so that the wire to the table loads no leaf. At placement the latest port register came to 24.2 ps after the port registers' mean (455.5 against 431.3 ps), and no delay buffer had to be taken out for them. Signoff's port skew is 43.8 ps at SS (done_count[22]'s register) and 33.4 ps at FF, against 55.6.
 - The routed top read -87.3 ps of setup on the collector's packer paths before the ECO (-30.8 in t14) and +7.3 ps after it, with hold at -10.7 ps and 211 endpoints.
-- Hold stage: 247 hold buffers. Its detailed route stopped on DRT-1231 (no access point at u_collector.u_buffer.storage[2][112]'s D pin) at 30% of its first iteration, with 146 violations counted so far. The stage now takes out the wires of that cell's signal nets, gives them guides and routes again (flow/hold_eco.tcl). The second route counted 9,018 violations in its first iteration and stayed at 146 from the fifth to the 64th; signoff's routing check, which runs the router's checker afresh on the final database, found 0 violations, 0 opens and 0 shorts, in a run of its own and in the whole run. The 146 were not found on the database, and where the router's count came from was not traced.
+- Hold stage: 247 hold buffers. Its detailed route stopped on DRT-1231 (no access point at u_collector.u_buffer.storage[2][112]'s D pin) at 30% of its first iteration, with 146 violations counted so far. The stage now takes out the wires of that cell's signal nets, gives them guides and routes again (flow/hold_eco.tcl). The second route counted 9,018 violations in its first iteration and stayed at 146 from the fifth to the 64th; signoff's routing check, which runs the router's checker afresh on the final database, found 0 violations, 0 opens and 0 shorts, in a run of its own (runs/register_reset/t15_routing_check.txt) and in the whole run (runs/register_reset/signoff_t15.txt). The 146 were not found on the database, and where the router's count came from was not traced.
 
-Clock slew: signoff's worst register clock pin at TT is g_pair[0].ingress_control[5]'s at 39.4 ps (limit 60). A probe session on t15's final database with signoff's TT parasitics puts it on the leaf net clknet_leaf_10_core_clk_regs, whose BUFx8 at y = 129.3 um drives five clock pins spread from y = 93.0 to 165.6 um of the spine. The same probe found up to 138 ps of slew at TT at the clock pins of clock gates: clknet_leaf_4_core_clk's BUFx8 at (97.7, 237.9) um drives four clock gates from (97.8, 169.2) to (143.5, 308.0) um, and _27414_ and _27413_ at its east end read 138.1 and 137.9 ps. Signoff's clock-slew check counts the 4,838 register clock pins, not the clock gates' own, and the electrical check holds those to the library's limits, which they meet. The tree was not changed for either in this run.
+Clock slew: signoff's worst register clock pin at TT is g_pair[0].ingress_control[5]'s at 39.4 ps (limit 60). A probe session on t15's final database with signoff's TT parasitics puts it on the leaf net clknet_leaf_10_core_clk_regs, whose BUFx8 at y = 129.3 um drives five clock pins spread from y = 93.0 to 165.6 um of the spine. The same probe found up to 138 ps of slew at TT at the clock pins of clock gates: clknet_leaf_4_core_clk's BUFx8 at (97.7, 237.9) um drives four clock gates from (97.8, 169.2) to (143.5, 308.0) um, and _27414_ and _27413_ at its east end read 138.1 and 137.9 ps. Signoff's clock-slew check counts the 4,838 register clock pins, not the clock gates' own, and the electrical check holds those to the library's limits, which they meet. The tree was not changed for either in this run (runs/register_reset/t15_clock_slew_probe.txt).
 
 Hand-off constraints (2e56cf6): scripts/handoff/sdc.tcl read the parasitics without a corner while both corners were loaded, so the fast corner's arrivals came out 6.7 ps early at the top of t14 (mean 271.9 against signoff's 278.6 ps) and the budgets' reference register was chosen from them. With the parasitics read for each corner, the read-back of t14's constraints still differed by 3.67 ps at SS: signoff's register at SS, g_pair[0].ingress_data[122], sits behind a clock gate and its late arrival lies 3.7 ps after that of the register chosen by middle arrivals, while the timer counts setup budgets from the late arrival. The top's file now names the register whose early and late arrivals at both corners lie nearest those of signoff's register at each corner. On t14 the read-back then passed all 16 top pairs within 1.17 ps (runs/register_reset/readback_t14_probe.txt), and on t15 all 32 pairs within 1.97 ps (top 1.44 ps, engine 1.97 ps). The engine's constraints keep the register nearest the mean at both corners; written again with both corners read, their fast mean arrival is 171.8 ps (166.9 before), and engine run e9's whole sign-off with --record ran again at e84f7e9 with them: SIGNOFF PASS, 29 checks, every figure equal to e9's first run.
 

@@ -20,22 +20,22 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | line and branch coverage, both levels | at least 90% | top 99.9% and 99.5% (t15), engine 99.8% and 99.6% (e9) | met | whole runs of e9 and t15; also in CI | e84f7e9, 2f91ac1 |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (t15, as t14 and t13) | met | whole run of t15 | 2f91ac1 |
 | mutants caught, engine | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met | whole runs of e8 and e9 | 3eeca2f, e84f7e9 |
-| engine cells at synthesis | about 24,000 estimated (WAYS 2 to 4); plan corrected to 31,452 at WAYS 2 (specification, Size) | 31,452 (33,019 placed in e8, 34,466 in e6, with tree, hold, split and port buffers) | over the estimate, as the corrected plan | whole runs of e6 and e8 | f96433f, 3eeca2f |
+| engine cells at synthesis | about 24,000 estimated (WAYS 2 to 4); plan corrected to 31,452 at WAYS 2 (specification, Size) | 31,452 (33,019 placed in e8 and e9, 34,466 in e6, with tree, hold, split and port buffers) | over the estimate, as the corrected plan | whole runs of e9 (31,452 at synthesis), e8 and e6 | e84f7e9, 3eeca2f, f96433f |
 | top cells at synthesis | about 16,000 estimated (limit 1.5 times that); plan corrected to 16,937 | 17,201 in t15 (15,992 logic cells, 23,294 placed); 16,577 in t14 (22,548 placed); 16,937 in t13 (22,562 placed) and t10 (27,204) | within the limit, over the estimate | whole runs of t15, t14 and t13 | 2f91ac1, 6f2c37c, b1081a3 |
 | engine timing, extracted, every mode | met at SS and FF | setup +76.3 ps, hold +5.6 ps at FF (+11.4 ps at TT); e6 +28.3 and +3.7 | met | whole runs of e8 and e9 (the same figures) | 3eeca2f, e84f7e9 |
-| hold buffers, engine (make hold-buffers) | at most 1,224 (half of 1.0's 2,449) | 833: 81 on scan shift, 0 on macro inputs, 752 other (822 HB2xp67, 11 BUFx2) | met | e7 and e8 final databases | d73ef65, d5490fb |
+| hold buffers, engine (make hold-buffers) | at most 1,224 (half of 1.0's 2,449) | 833: 81 on scan shift, 0 on macro inputs, 752 other (822 HB2xp67, 11 BUFx2) | met | `make hold-buffers` on the final database of e9 (as on e7 and e8) | 2f91ac1 |
 | hold buffers, top | at most 3,949, and on scan shift at most 15% of the 4,833 scan flip-flops (725) | t15: 3,395, 2,383 on scan shift, 0 on macro inputs, 1,012 other; t14: 3,242 and 2,400; t13: 2,921 and 1,859 (t10: 7,898, 5,667 on shift) | total met; shift open after three attempts (signoff/pending, top_shift_hold_buffers) | t15, t14 and t13 final databases | 2f91ac1, 6f2c37c, 3eeca2f |
 | cell area, engine (goal) | at most 4,700 um2 | 4,671.2 um2 (4,772.2 in e6) | met | whole runs of e8 and e9 | 3eeca2f, e84f7e9 |
 | cell area, top (goal) | at most 3,650 um2 | 3,646.8 um2 in t15, 3,619.4 in t14, 3,603.3 in t13 (3,916.7 in t10) | met | whole runs of t15, t14 and t13 | 2f91ac1, 6f2c37c, b1081a3 |
 | logic power, engine and top (goals) | at most 10.40 mW and 5.36 mW | engine 10.32 mW (e9, as e8); top 5.21 mW (t15; t14 5.14, t13 5.11, t10 5.35) | met | whole runs of e9 and t15 | e84f7e9, 2f91ac1 |
-| handed-off constraints read back | every slack within 2 ps of signoff's | all 32 pairs within 1.97 ps on e9 with t15 (top within 1.44 ps, engine 1.97 ps); fails on its shortened-clock case as intended. t14's constraints had read 3.8 ps apart at SS: the fast corner's parasitics were read without a corner, and the top's reference register was chosen by middle arrival where the timer counts from the late one (runs/register_reset.rst) | met | `make check-sdc-readback` | 2f91ac1 |
+| handed-off constraints read back | every slack within 2 ps of signoff's | all 32 pairs within 1.97 ps on e9 with t15 (top within 1.44 ps, engine 1.97 ps); fails on its shortened-clock case as intended. t14's constraints had read 3.8 ps apart at SS: the fast corner's parasitics were read without a corner, and the top's reference register was chosen by middle arrival where the timer counts from the late one (runs/register_reset.rst) | met | `make check-sdc-readback` on e9 and t15 | 2f91ac1 |
 | top timing, extracted, every mode | met at SS and FF | t15: setup +3.1 ps, hold +3.8 ps at FF, capture hold between core_clk and mgmt_clk +7.0 ps at FF; t14: +5.5 and +6.0; t13: +3.3 and +3.0 | met | whole runs of t15, t14 and t13 | 2f91ac1, 6f2c37c, b1081a3 |
 | register port under a two-cycle management reset | the next access answered with its own register, an aborted CONTROL write carried out at most once and never after the reset reached the core half | 0 of 560 and 0 of 140 cases failed in each of the five runs of the register unit bench (146 and 55 at 1b34dad) | met on the RTL | tests/unit/top/run.sh in make ci | b3f87eb |
 | clock-domain crossings, top | every crossing with its listed scheme | signoff's crossings check passes all 13 items, 423 crossings counted (t15); t14 failed the reset scheme, since its span register read the management synchronizer's first stage | met | whole run of t15 | 2f91ac1 |
 | clocks: port skew and clock slew | port registers within 55.6 ps of their mean; clock slew at most 60 ps | engine: port skew 43.5 ps, clock slew 24.9 ps (e9, as e8); top t15: port skew 43.8 ps at SS (done_count[22]'s register), clock slew 39.4 ps at TT; t14: 56.9 and 38.4 ps; t13: 35.1 and 29.5 ps | met; the top's clock slew stays above 1.0's, on one leaf net spread over 72.6 um of the spine (signoff/pending, top_clock_slew), and clock gates' own clock pins read up to 138 ps at TT, which the check does not count (runs/register_reset.rst) | whole runs of e9 and t15 | e84f7e9, 2f91ac1 |
-| flat timing, both levels, every mode | met at SS and FF | setup +3.1 ps at SS and hold +3.8 ps at FF, the worst over every mode (e9 with t15; e9 with t14: +3.8 and +5.6; e8 with t13: +1.8 and +3.0) | met | `make flat-timing` | 2f91ac1 |
-| engine views against flat timing | within 3 ps at every engine port | within 2.00 ps at SS and 1.24 ps at FF at all 1,288 engine ports of the four placements (e9 in t15) | met | `make flat-timing` | 2f91ac1 |
-| scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass (37 macros within 3,554 core cycles) on e9 and t15 | met | `make scan-sim reset-sim bist-sim` | 2f91ac1 |
+| flat timing, both levels, every mode | met at SS and FF | setup +3.1 ps at SS and hold +3.8 ps at FF, the worst over every mode (e9 with t15; e9 with t14: +3.8 and +5.6; e8 with t13: +1.8 and +3.0) | met | `make flat-timing` on e9 with t15 | 2f91ac1 |
+| engine views against flat timing | within 3 ps at every engine port | within 2.00 ps at SS and 1.24 ps at FF at all 1,288 engine ports of the four placements (e9 in t15) | met | `make flat-timing` on e9 with t15 | 2f91ac1 |
+| scan shift, four-state reset, netlist BIST | every chain, no unknown control output, 37 macros | pass, pass, pass (37 macros within 3,554 core cycles) on e9 and t15 | met | `make scan-sim reset-sim bist-sim` on e9 and t15 | 2f91ac1 |
 | engine routing | clean | 0 violations, no wire above M6 | met | whole runs of e8 and e9 | 3eeca2f, e84f7e9 |
 | top routing | clean, no global-route overflow | no wire above M7, 0 violations, opens or shorts in signoff's checker (t15); the hold stage leaves its incremental global route's overflow to the detailed router and routes again when that stops at pin access | met | whole run of t15 | 2f91ac1 |
 | power, workload | | engine 82.3 mW (e9), top 340.2 mW with the four engines (t15) | no limit | whole runs of e9 and t15 | e84f7e9, 2f91ac1 |
@@ -45,7 +45,7 @@ RTL freeze: the RTL is frozen at commit b68ca17. A later RTL change needs a reas
 | partition utilization | 52% | 52.8% as sized in the outline fixed at RTL freeze, 57.2% in the final engine (e9, as e8) | within 1% as sized | `make check-physical` on e9 | 2f91ac1 |
 | aspect ratio of the block | about 1.8 | 1.80 (187.3 x 337.5 um) | met | `make check-physical` on t15 (as on t14, t13 and t10) | 2f91ac1 |
 | channel between the pairs | at most 12 um | 11.38 um | met | `make check-physical` on t15 (as on t14, t13 and t10) | 2f91ac1 |
-| SLVT share | at most 28% of cells | 8.0% engine (e9), 6.8% top (t15) | met | `make check-physical` | 2f91ac1 |
+| SLVT share | at most 28% of cells | 8.0% engine (e9), 6.8% top (t15) | met | `make check-physical` on e9 and t15 | 2f91ac1 |
 | scan chain length | at most 500 | engine 407, top 477 | met | `make check-physical`, `make scan-sim` (e9, t15) | 2f91ac1 |
 | BIST multiplexers | exactly one 2:1 multiplexer at each macro input, none on read data | 1,296 engine and 104 top inputs, each one AO22 behind its wrapper register; read data clean | met | `make check-bist-mux` on e9 and t15 | 2f91ac1 |
 | BIST per macro, netlist | each macro's fault sets its own fail bit alone, within 20,000 cycles | 50 of 50 cases on e9 and t15 (also on e8 and t13) | met | `make bist-faults` on the final netlists of e9 and t15 | 2f91ac1 |
